@@ -31,9 +31,9 @@ step() {
   report "$name" $?
 }
 
-# Function of the top, mutants included, runs beside the partition flow
+# Function of the top, coverage and mutants included, runs beside the partition flow
 echo "=== signoff-top-function (background)"
-signoff run signoff/pwb_top.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci-top \
+signoff run signoff/pwb_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-top \
   > build/ci/signoff-top-function.log 2>&1 &
 function_pid=$!
 

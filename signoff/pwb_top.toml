@@ -23,6 +23,17 @@ lef  = "build/flow-top/abstract/pwb_zone.lef"
 lib  = { slow    = "build/flow-top/abstract/pwb_zone_slow.lib", typical = "build/flow-top/abstract/pwb_zone_typ.lib", fast = "build/flow-top/abstract/pwb_zone_fast.lib" }
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# merge_stress is the peak workload: every port posts partial-beat bursts
+# while every partition drains and held reads release. The window is the
+# run's steady state, between the figures that it prints.
+[power]
+workload = "test=merge_stress"
+from_ns  = "stress_begin_ns"
+to_ns    = "stress_end_ns"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]

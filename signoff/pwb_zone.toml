@@ -16,6 +16,17 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# merge_stress is the peak workload: every port posts partial-beat bursts
+# while every partition drains and held reads release. The window is the
+# run's steady state, between the figures that it prints.
+[power]
+workload = "test=merge_stress"
+from_ns  = "stress_begin_ns"
+to_ns    = "stress_end_ns"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]

@@ -481,7 +481,6 @@ module pwb_tb;
   pwb_tb_lite_check u_cfg_check (
     .clk        (clk_core),
     .rst_n      (rst_cfg_n),
-    .core_rst_n (rst_core_n),
     .test_mode  (test_mode),
     .phase      (clk_cfg_phase),
     .awvalid    (cfg_awvalid),
@@ -561,6 +560,12 @@ module pwb_tb;
     do
       @(negedge clk_core);
     while (clk_cfg_phase != level);
+  endtask
+
+  // return the given time ahead of the next rising edge of clk_core
+  task automatic before_edge(real ahead_ns);
+    @(posedge clk_core);
+    #(period_ns - ahead_ns);
   endtask
 
   task automatic reg_write(logic [11:0] address, logic [31:0] value, int order = 0);
@@ -919,10 +924,9 @@ module pwb_tb;
     return transfer;
   endfunction
 
-  // post, then wait until the zone port has taken the address
-  task automatic issue(zone_burst transfer, int limit = 400);
+  // wait until the zone port has taken an address posted earlier
+  task automatic issue_wait(zone_burst transfer, int limit);
     longint start;
-    post(transfer);
     start = cycle;
     while ((transfer.write ? transfer.aw_edge : transfer.ar_edge) < 0) begin
       if (cycle - start > limit) begin
@@ -931,6 +935,12 @@ module pwb_tb;
       end
       step(1);
     end
+  endtask
+
+  // post, then wait until the zone port has taken the address
+  task automatic issue(zone_burst transfer, int limit = 400);
+    post(transfer);
+    issue_wait(transfer, limit);
   endtask
 
   // ==========================================================================
@@ -1075,7 +1085,32 @@ module pwb_tb;
     if (percent < 100)
       fail($sformatf("fabric W carried %0d beats in 2048 cycles, under one per cycle", window_beats));
     finish_image("throughput");
+
+    // fab_awready low: the beats of two lines go ahead of their AWs, no more
+    fabric_aw_ready_pct = 0;
+    step(2);
+    start       = cycle;
+    start_beats = fabric_w_beats;
+    for (int port = 0; port < 4; port++)
+      for (int index = 0; index < 3; index++)
+        post(make_write(port, 2, port_base(port) + 32'h2_4000 + 32'(64 * index), 8, 3, BURST_INCR));
+    step(80);
+    window_beats = fabric_w_beats - start_beats;
+    if (window_beats != 8 || fabric_writes_since(start) != 0)
+      fail($sformatf("AWREADY low: %0d W beats and %0d AWs taken, expected 8 beats of two lines and no AW",
+                     window_beats, fabric_writes_since(start)));
+    fabric_aw_ready_pct = 100;
+    finish_image("AW held back");
   endtask
+
+  function automatic int fabric_writes_since(longint since);
+    int count;
+    count = 0;
+    foreach (fabric_aw_log[index])
+      if (fabric_aw_log[index].edge_at >= since)
+        count++;
+    return count;
+  endfunction
 
   // ==========================================================================
   // merge_stress
@@ -1493,6 +1528,15 @@ module pwb_tb;
     lines_drained_at_once();
     epochs_under_held_reads();
 
+    // B of the first write swept over the stream's eight-cycle pattern
+    fabric_b_delay_min = STREAM_B_DELAY;
+    fabric_b_delay_max = STREAM_B_DELAY + 8;
+    for (int phase = 0; phase < 8; phase++)
+      reads_before_stream(phase % 4, phase, phase % 2);
+    fabric_b_delay_min = 2;
+    fabric_b_delay_max = 12;
+    settle("reads before a stream");
+
     // every ID of every port through all four epochs
     fork
       epoch_ring(0);
@@ -1647,6 +1691,76 @@ module pwb_tb;
     reg_expect(REG_ERR_STATUS, 32'h0, 32'h7, "no error bit after lines drained at once");
   endtask
 
+  // Two reads of one ID with no write between them, then a stream of full
+  // lines of that ID, one every 8 cycles, each B held longer than that. The
+  // second read shares the epoch of the stream but waits only for the write
+  // ahead of both, so it leaves with the first while the stream runs on.
+  localparam int STREAM_B_DELAY = 12;
+  localparam int STREAM_LINES   = 48;
+  localparam int STREAM_AFTER   = 8;
+  localparam int RELEASE_SLACK  = 6;
+
+  task automatic reads_before_stream(int port, int phase, bit same_line);
+    logic [31:0] line;
+    logic [31:0] region;
+    zone_burst   first_read;
+    zone_burst   second_read;
+    longint      since;
+    longint      b_edge;
+    longint      latest;
+    int          issued;
+    int          later_lines;
+    string       what;
+    what   = $sformatf("reads before a stream, zone %0d phase %0d", port, phase);
+    line   = port_base(port) + 32'h7_0000 + 32'(32'h1000 * phase);
+    region = line + 32'h40;
+    since  = cycle;
+    fabric_b_release[line] = -1;
+    issue(make_write(port, 5, line + 32'h8, 1, 3, BURST_INCR));
+
+    first_read  = make_read(port, 5, line, 2, 3, BURST_INCR);
+    second_read = make_read(port, 5, same_line ? line + 32'h10 : region + 32'h100, 2, 3, BURST_INCR);
+    post(first_read);
+    post(second_read);
+    issue_wait(second_read, 100);
+    if (second_read.ar_edge != first_read.ar_edge + 1)
+      fail($sformatf("%s: bench took the reads at %0d and %0d, not back to back", what, first_read.ar_edge,
+                     second_read.ar_edge));
+
+    for (int index = 0; index < STREAM_LINES; index++)
+      post(make_write(port, 5, region + 32'(64 * index), 8, 3, BURST_INCR));
+    step(60 + phase);
+    fabric_b_release[line] = cycle + 1;
+    wait_b(line, 100, what);
+    b_edge = b_edge_of(line);
+    wait_done(second_read, 300, what);
+
+    // both reads within the release loop of that B
+    check_release(read_id(port, 5), since, b_edge, 0, what);
+    issued = 0;
+    latest = -1;
+    foreach (fabric_ar_log[index]) begin
+      if (fabric_ar_log[index].id != read_id(port, 5) || fabric_ar_log[index].edge_at < since)
+        continue;
+      issued++;
+      latest = fabric_ar_log[index].valid_edge > latest ? fabric_ar_log[index].valid_edge : latest;
+    end
+    if (issued != 2 || latest > b_edge + 4 + RELEASE_SLACK)
+      fail($sformatf("%s: %0d reads issued, the last at %0d, B of the write ahead at %0d (latest allowed %0d)",
+                     what, issued, latest, b_edge, b_edge + 4 + RELEASE_SLACK));
+
+    // the stream must still have been running
+    wait_port(port, 3000, what);
+    later_lines = 0;
+    foreach (fabric_aw_log[index])
+      if (fabric_aw_log[index].addr >= region && fabric_aw_log[index].addr < region + 32'(64 * STREAM_LINES) &&
+          fabric_aw_log[index].valid_edge > latest)
+        later_lines++;
+    if (later_lines < STREAM_AFTER)
+      fail($sformatf("%s: bench stream had only %0d lines left after the reads, not %0d", what, later_lines,
+                     STREAM_AFTER));
+  endtask
+
   // Three reads of one ID held with a write ahead of each, so each AR moves
   // the epoch on, and a fourth waiting for a credit wraps the epoch ring.
   task automatic epochs_under_held_reads();
@@ -1788,6 +1902,8 @@ module pwb_tb;
   logic [31:0] merged_line[4];
   logic [31:0] filled_line[4][2];
   logic [31:0] closed_line[4][2];
+  logic [31:0] read_closed[4][5];
+  logic [31:0] stale_line[4][4];
 
   task automatic same_line_port(int port);
     logic [31:0] base;
@@ -1880,7 +1996,109 @@ module pwb_tb;
                        port, read.data[2], first.data[0], second.data[0]));
       wait_port(port, 400, "read between two writes");
     end
+
+    // AR of the ID of an open line, and a write to that line from one cycle
+    // before the AR to three cycles after it
+    for (int offset = -1; offset <= 3; offset++) begin
+      line   = base + 32'h4400 + 32'(64 * (offset + 1));
+      first  = make_write(port, 10, line + 32'h8, 1, 3, BURST_INCR);
+      post(first);
+      wait_done(first, 100, "write that opens a line");
+      step(4);
+      read   = make_read(port, 10, line, 2, 3, BURST_INCR);
+      second = make_write(port, 10, line + 32'h10, 1, 3, BURST_INCR);
+      read.address_delay   = offset < 0 ? -offset : 0;
+      second.address_delay = offset > 0 ? offset : 0;
+      second.w_delay       = second.address_delay;
+      post(read);
+      post(second);
+      keep(first, "write ahead of a read that closes its line");
+      keep(second, $sformatf("write %0d cycles after a read that closes its line", offset));
+      read_closed[port][offset + 1] = line;
+      wait_done(read, 400, "read that closes a line under a write");
+      wait_port(port, 400, "write to a line its read closes");
+      if (second.aw_edge - read.ar_edge != offset)
+        fail($sformatf("bench: zone %0d took the write %0d cycles after the read, not %0d", port,
+                       second.aw_edge - read.ar_edge, offset));
+    end
   endtask
+
+  // A line freed with the tag of one address is allocated to another while
+  // a write to the old address follows 0 to 3 cycles behind. That write must
+  // open a line of its own.
+  task automatic stale_tag(int port);
+    logic [31:0] old_line;
+    logic [31:0] new_line;
+    zone_burst   write;
+    zone_burst   late;
+    zone_burst   read;
+    for (int gap = 0; gap < 4; gap++) begin
+      old_line = port_base(port) + 32'h1_4000 + 32'(128 * gap);
+      new_line = old_line + 32'h40;
+      stale_line[port][gap] = old_line;
+      write = make_write(port, 11, old_line + 32'h8, 1, 3, BURST_INCR);
+      read  = make_read(port, 11, old_line, 1, 3, BURST_INCR);
+      post(write);
+      post(read);
+      keep(write, "write that leaves its tag on a freed line");
+      wait_done(read, 300, "read that frees a line");
+      step(8);
+
+      write = make_write(port, 11, new_line + 32'h20, 1, 3, BURST_INCR);
+      late  = make_write(port, 11, old_line + 32'h30, 1, 3, BURST_INCR);
+      late.address_delay = gap;
+      late.w_delay       = gap;
+      post(write);
+      post(late);
+      keep(write, "write that takes a freed line");
+      keep(late, $sformatf("write to the old tag of a line taken %0d cycles before", gap));
+      wait_done(late, 200, "write to the old tag of a freed line");
+      if (late.aw_edge - write.aw_edge != gap + 1)
+        fail($sformatf("bench: zone %0d took the write to the old tag %0d cycles after the other, not %0d",
+                       port, late.aw_edge - write.aw_edge, gap + 1));
+      read = make_read(port, 11, new_line, 1, 3, BURST_INCR);
+      post(read);
+      wait_port(port, 400, "lines after a stale tag");
+    end
+  endtask
+
+  // fabric write IDs under which one line of one port went out
+  function automatic string line_ids(int port, logic [31:0] line_address);
+    string text;
+    text = "";
+    foreach (fabric_aw_log[index])
+      if (fabric_aw_log[index].addr == line_address && int'(fabric_aw_log[index].id[7:6]) == port)
+        text = {text, $sformatf(" %02h", fabric_aw_log[index].id)};
+    return text;
+  endfunction
+
+  function automatic void check_stale_tag(int port);
+    logic [31:0] old_line;
+    logic [7:0]  first_id;
+    logic [7:0]  taken_id;
+    for (int gap = 0; gap < 4; gap++) begin
+      old_line = stale_line[port][gap];
+      first_id = '1;
+      taken_id = '0;
+      foreach (fabric_aw_log[index]) begin
+        if (int'(fabric_aw_log[index].id[7:6]) != port)
+          continue;
+        if (fabric_aw_log[index].addr == old_line && first_id == '1)
+          first_id = fabric_aw_log[index].id;
+        if (fabric_aw_log[index].addr == old_line + 32'h40)
+          taken_id = fabric_aw_log[index].id;
+      end
+      if (first_id != taken_id)
+        fail($sformatf("bench: zone %0d line %08h went out as %02h and the next line as %02h, so no freed line was retaken",
+                       port, old_line, first_id, taken_id));
+      if (line_writes(port, old_line, "write to an old tag") != 2)
+        fail($sformatf("write to the old tag of a retaken line, zone %0d gap %0d: line %08h went out as%s, not twice",
+                       port, gap, old_line, line_ids(port, old_line)));
+      if (line_writes(port, old_line + 32'h40, "retaken line") != 1)
+        fail($sformatf("retaken line %08h of zone %0d went out as%s, not once", old_line + 32'h40, port,
+                       line_ids(port, old_line + 32'h40)));
+    end
+  endfunction
 
   task automatic same_line_age(int port);
     logic [31:0] line;
@@ -1937,7 +2155,26 @@ module pwb_tb;
           fail($sformatf("write behind a read that closed line %08h: %0d fabric writes, not 2",
                          closed_line[port][index], fabric_writes_to(closed_line[port][index])));
       end
+
+      // a write taken after the AR never merges into the line the AR closed
+      for (int offset = -1; offset <= 3; offset++)
+        if (line_writes(port, read_closed[port][offset + 1], "write to a line its read closes") !=
+            (offset > 0 ? 2 : 1))
+          fail($sformatf("write %0d cycles after a read of its ID, zone %0d: line %08h went out as%s",
+                         offset, port, read_closed[port][offset + 1], line_ids(port, read_closed[port][offset + 1])));
     end
+
+    // freed lines retaken under a write to their old tag
+    fork
+      stale_tag(0);
+      stale_tag(1);
+      stale_tag(2);
+      stale_tag(3);
+    join
+    settle("stale tags");
+    for (int port = 0; port < 4; port++)
+      check_stale_tag(port);
+    check_kept();
 
     reg_write(REG_AGE_LIMIT, 32'd1);
     step(8);
@@ -2266,6 +2503,7 @@ module pwb_tb;
     logic [31:0] line;
     logic [7:0]  line_id;
     longint      at;
+    zone_burst   oversize;
     watchdog_cycles = 20000;
     irq_quiet       = 1;
 
@@ -2284,8 +2522,17 @@ module pwb_tb;
 
     // a narrow 16-beat read inside one line takes two pieces
     post(make_read(1, 7, port_base(1) + 32'h7080, 16, 2, BURST_INCR));
+
+    // AWSIZE above 3 is taken as size 3
+    for (int size = 4; size < 8; size++) begin
+      oversize = make_write(3, 2, port_base(3) + 32'h7000 + 32'(64 * (size - 4)), size - 2, 3, BURST_INCR);
+      oversize.size_sent = size;
+      post(oversize);
+      keep(oversize, $sformatf("write with AWSIZE %0d", size));
+    end
     wait_masters(1500, "FIXED bursts");
     settle("FIXED bursts");
+    check_kept();
     if (fabric_writes_to(line_fixed) != 0 || fabric_writes_to(line_fixed + 32'h40) != 0)
       fail("a FIXED write reached the fabric");
     if (reads_issued(read_id(1, 7), 0) != 2)
@@ -2451,6 +2698,10 @@ module pwb_tb;
     reg_expect(REG_STATUS, 32'h4, 32'h6, "done held after the run");
     settle("after MBIST");
 
+    mbist_under_writes();
+    mbist_withdrawn();
+    mbist_cfg_reset_sweep();
+
     // abort by rst_cfg_n
     reg_write(REG_MBIST_CTRL, 32'h1);
     reg_expect(REG_STATUS, 32'h2, 32'h2, "busy before the abort");
@@ -2471,6 +2722,130 @@ module pwb_tb;
     for (int port = 0; port < 4; port++)
       post(make_read(port, 2, port_base(port) + 32'h8300, 16, 3, BURST_INCR));
     finish_image("mbist");
+  endtask
+
+  // One request, then done or refused. A finished run is ended by writing 0.
+  task automatic mbist_request(inout int ran, inout int refused, input string what);
+    logic [31:0] status;
+    longint      start;
+    reg_write(REG_MBIST_CTRL, 32'h1);
+    start = cycle;
+    do
+      reg_read(REG_STATUS, status);
+    while (!status[STATUS_MBIST_DONE] && !status[STATUS_MBIST_REFUSED] && cycle - start < MBIST_CYCLES + 200);
+    if (status[STATUS_MBIST_DONE]) begin
+      ran++;
+      reg_expect(REG_MBIST_FAIL, 32'h0, 32'hF_FFFF, what);
+      reg_write(REG_MBIST_CTRL, 32'h0);
+    end else if (status[STATUS_MBIST_REFUSED]) begin
+      refused++;
+      reg_expect(REG_MBIST_CTRL, 32'h0, 32'h1, what);
+    end else begin
+      fail($sformatf("%s: neither done nor refused %0d cycles after the request (STATUS %08h)", what,
+                     cycle - start, status));
+    end
+  endtask
+
+  function automatic string edge_after(longint at, longint since);
+    return at < 0 ? "after the run" : $sformatf("+%0d", at - since);
+  endfunction
+
+  // MBIST requested while the zone ports take writes. Every write answered
+  // OKAY must reach the fabric with its data, whether the run then starts or
+  // is refused.
+  task automatic mbist_under_writes();
+    longint    requested;
+    int        ran;
+    int        refused;
+    zone_burst write;
+    ran     = 0;
+    refused = 0;
+
+    // a single-beat write on every port in every cycle
+    for (int port = 0; port < 4; port++) begin
+      for (int index = 0; index < 48; index++) begin
+        write = make_write(port, index % 4, port_base(port) + 32'hD000 + 32'(8 * index), 1, 3, BURST_INCR);
+        post(write);
+        keep(write, "write each cycle under an MBIST request");
+      end
+    end
+    step(12);
+    mbist_request(ran, refused, "MBIST request under writes each cycle");
+    settle("writes under an MBIST request");
+
+    // one write swept across the closing of the ports, W first on odd rounds
+    for (int delay = 0; delay < 8; delay++) begin
+      write = make_write(delay % 4, 6, port_base(delay % 4) + 32'hD400 + 32'(64 * delay + 8), 1, 3, BURST_INCR);
+      write.w_delay       = delay;
+      write.address_delay = delay + 2 * (delay % 2);
+      keep(write, $sformatf("write %0d cycles into an MBIST request", delay));
+      post(write);
+      requested = cycle;
+      mbist_request(ran, refused, $sformatf("MBIST request with a write %0d cycles in", delay));
+      info($sformatf("write %0d cycles into an MBIST request: AW %s, last W %s, B %s, %0d runs so far", delay,
+                     edge_after(write.aw_edge, requested), edge_after(write.w_last_edge, requested),
+                     edge_after(write.b_edge, requested), ran));
+      settle("write across an MBIST request");
+    end
+    info($sformatf("MBIST requests under writes: %0d ran, %0d refused", ran, refused));
+    if (ran == 0 || refused == 0)
+      fail($sformatf("bench: MBIST requests under writes all %s", ran == 0 ? "refused" : "ran"));
+    check_kept();
+  endtask
+
+  // a request written back to 0 during the idle check
+  task automatic mbist_withdrawn();
+    reg_write(REG_MBIST_CTRL, 32'h1);
+    reg_write(REG_MBIST_CTRL, 32'h0);
+    step(30);
+    reg_expect(REG_STATUS, 32'h0, 32'hE, "MBIST request withdrawn during the idle check");
+    reg_expect(REG_MBIST_CTRL, 32'h0, 32'h1, "run bit after a withdrawn request");
+  endtask
+
+  // rst_cfg_n a fraction of a nanosecond before a clock edge, in every cycle
+  // of the entry into a run and in the March. The four zone ports reopen in
+  // one cycle, and the run reads as aborted.
+  localparam real RESET_AHEAD_NS = 0.2;
+
+  task automatic mbist_cfg_reset_sweep();
+    int     offsets[$];
+    longint dropped;
+    longint opened[4];
+    bit     ready;
+    string  what;
+    for (int offset = 8; offset <= 30; offset++)
+      offsets.push_back(offset);
+    offsets.push_back(300);
+    foreach (offsets[index]) begin
+      what = $sformatf("rst_cfg_n %0d cycles into an MBIST request", offsets[index]);
+      reg_write(REG_MBIST_CTRL, 32'h1);
+      step(offsets[index]);
+      for (int port = 0; port < 4; port++)
+        if (zone_awready[port] || zone_wready[port] || zone_arready[port])
+          fail($sformatf("%s: zone %0d open before the reset", what, port));
+      before_edge(RESET_AHEAD_NS);
+      rst_cfg_n = 1'b0;
+      dropped   = cycle;
+      opened    = '{-1, -1, -1, -1};
+      for (int count = 0; count < 16; count++) begin
+        step(1);
+        for (int port = 0; port < 4; port++) begin
+          ready = zone_awready[port] && zone_wready[port] && zone_arready[port];
+          if (ready && opened[port] < 0)
+            opened[port] = cycle;
+        end
+        if (count == 5)
+          rst_cfg_n = 1'b1;
+      end
+      for (int port = 1; port < 4; port++)
+        if (opened[port] != opened[0])
+          fail($sformatf("%s: zone ports reopened at cycles %0d %0d %0d %0d, not together", what, opened[0],
+                         opened[1], opened[2], opened[3]));
+      if (opened[0] < 0 || opened[0] - dropped > 10)
+        fail($sformatf("%s: zone 0 reopened at %0d, reset at %0d", what, opened[0], dropped));
+      reg_expect(REG_MBIST_CTRL, 32'h0, 32'h1, what);
+      reg_expect(REG_STATUS, 32'h0, 32'hE, what);
+    end
   endtask
 
   // ==========================================================================
@@ -2641,7 +3016,48 @@ module pwb_tb;
       feed(2, 60, 25, 20, 2048, 8192, 16, 80, 20, 0, 10, 5);
       feed(3, 60, 25, 20, 2048, 8192, 16, 80, 20, 0, 10, 5);
     join
+    settle("before a core reset during a register write");
+
+    // rst_core_n 0.3 ns after a clk_cfg rising edge, at the first and the
+    // second such edge of a register write
+    for (int round = 0; round < 2; round++)
+      core_reset_in_write(round, 32'h2C + 32'(round));
     finish_image("reset_core");
+  endtask
+
+  // a register write that runs beside the test process
+  logic [31:0] side_value;
+  bit          side_done;
+  event        side_write;
+
+  always @(side_write) begin
+    reg_write(REG_AGE_LIMIT, side_value);
+    side_done = 1;
+  end
+
+  task automatic core_reset_in_write(int edges, logic [31:0] value);
+    string what;
+    what       = $sformatf("core reset at clk_cfg edge %0d of a register write", edges + 1);
+    side_value = value;
+    side_done  = 0;
+    -> side_write;
+    while (!cfg_awvalid)
+      step(1);
+    for (int index = 0; index <= edges; index++) begin
+      step_to_phase(1'b1);
+      @(posedge clk_core);
+    end
+    #0.3;
+    rst_core_n = 1'b0;
+    board.core_reset();
+    step(8);
+    @(posedge clk_core);
+    #(period_ns * 0.3);
+    rst_core_n = 1'b1;
+    step(40);
+    if (!side_done)
+      fail($sformatf("%s: the write did not complete", what));
+    reg_expect(REG_AGE_LIMIT, value, 32'hFF, what);
   endtask
 
   // ==========================================================================
@@ -2717,6 +3133,40 @@ module pwb_tb;
     check_irq(1'b0, "after clearing the stray B");
     irq_quiet = 1;
     wait_feeders(6000, "traffic through rst_cfg_n");
+
+    // rst_cfg_n just ahead of a clock edge, with a short age limit written,
+    // while full lines and reads run on three ports
+    reg_write(REG_AGE_LIMIT, 32'h10);
+    fork
+      feed_lines(1, 100);
+      feed_lines(2, 100);
+      feed_lines(3, 100);
+    join_none
+    step(150);
+    before_edge(RESET_AHEAD_NS);
+    rst_cfg_n = 1'b0;
+    b_before  = zone_b_seen;
+    step(10);
+    if (zone_b_seen == b_before)
+      fail("zone traffic stopped during rst_cfg_n ahead of a clock edge");
+    before_edge(RESET_AHEAD_NS);
+    rst_cfg_n = 1'b1;
+    reg_expect(REG_AGE_LIMIT, AGE_RESET, 32'hFF, "AGE_LIMIT after rst_cfg_n ahead of a clock edge");
+    reg_expect(REG_CTRL, 32'h1, 32'h1, "CTRL after rst_cfg_n ahead of a clock edge");
+
+    // a new line closes on the reset limit, not on the one written before
+    line = port_base(0) + 32'hA400;
+    released = cycle;
+    post(make_write(0, 9, line + 32'h18, 1, 3, BURST_INCR));
+    wait_line(line, 300, "age closing after rst_cfg_n ahead of a clock edge");
+    valid = -1;
+    foreach (fabric_aw_log[index])
+      if (fabric_aw_log[index].addr == line)
+        valid = fabric_aw_log[index].valid_edge;
+    if (valid - released < 64 || valid - released > 64 + 60)
+      fail($sformatf("line left %0d cycles after its write, age limit 64 after rst_cfg_n", valid - released));
+    wait_feeders(6000, "traffic through rst_cfg_n ahead of a clock edge");
+
     test_mode_round();
     finish_image("reset_cfg");
   endtask

@@ -4,7 +4,6 @@
 module pwb_tb_lite_check (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        core_rst_n,
   input  logic        test_mode,
   input  logic        phase,
 
@@ -73,9 +72,9 @@ module pwb_tb_lite_check (
   // Sampled at falling edges of clk_core, where every input is settled.
   always @(negedge clk) begin
 
-    // clk_cfg_phase alternates once both resets have settled, and is held
-    // high in test mode
-    if (rst_n && core_rst_n && !test_mode)
+    // clk_cfg_phase alternates once the register reset has settled, through
+    // a core reset too, and is held high in test mode
+    if (rst_n && !test_mode)
       quiet_edges++;
     else
       quiet_edges = 0;

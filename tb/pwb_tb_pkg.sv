@@ -108,6 +108,7 @@ package pwb_tb_pkg;
     logic [7:0]  strb[];
     int          address_delay;
     int          w_delay;
+    int          size_sent;     // AWSIZE sent instead of size when not -1
     bit          measured;
     longint      serial;
     longint      aw_edge;
@@ -133,6 +134,7 @@ package pwb_tb_pkg;
       this.burst         = burst;
       this.address_delay = 0;
       this.w_delay       = 0;
+      this.size_sent     = -1;
       this.measured      = 0;
       this.serial        = next_serial;
       this.aw_edge       = -1;

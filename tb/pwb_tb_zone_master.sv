@@ -89,7 +89,7 @@ module pwb_tb_zone_master #(
         awid    <= aw_current.id;
         awaddr  <= aw_current.addr;
         awlen   <= aw_current.len;
-        awsize  <= aw_current.size;
+        awsize  <= aw_current.size_sent >= 0 ? 3'(aw_current.size_sent) : aw_current.size;
         awburst <= aw_current.burst;
       end else begin
         awvalid <= 1'b0;

@@ -1,0 +1,31 @@
+// ============================================================================
+// pwb_tb_cells.sv : kit cell models for builds outside sign-off
+// ============================================================================
+module sg13g2_mux2_2 (
+  output wire X,
+  input  wire A0,
+  input  wire A1,
+  input  wire S
+);
+
+  assign X = S ? A1 : A0;
+
+endmodule
+
+module sg13g2_slgcp_1 (
+  output wire GCLK,
+  input  wire CLK,
+  input  wire GATE,
+  input  wire SCE
+);
+
+  reg enable;
+
+  always_latch begin
+    if (!CLK)
+      enable = GATE | SCE;
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule
