@@ -29,8 +29,8 @@ include flow/pwb_zone.mk
 include flow/pwb_top.mk
 -include flow/pwb_top_finish.mk
 include tb/probes.mk
--include scripts/own_checks.mk
--include scripts/gatesim/gatesim.mk
+include scripts/own_checks.mk
+include scripts/gatesim/gatesim.mk
 
 # ----------------------------------------------------------------------------
 # Early sign-off of constraints and taps
