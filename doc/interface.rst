@@ -409,8 +409,8 @@ are ignored. Its behaviour is as follows:
   ignored and answered with OKAY.
 * An unmapped address (0x01C and 0x028 upward) is answered with SLVERR, its
   write is ignored and its read returns 0.
-* The readies are low in reset and rise one ``clk_cfg`` cycle after the
-  release.
+* The readies are low in reset and rise 14 ``clk_core`` cycles (7
+  ``clk_cfg`` cycles) after the release.
 
 A read accepted after the B of a write returns the value after that write.
 When a read and a write are in progress at once, the read returns the value
@@ -438,10 +438,11 @@ Fabric port     fab_awvalid, fab_wvalid, fab_arvalid,     No effect.
                 Transactions in progress are abandoned,
                 so the fabric port must be reset with
                 rst_core_n.
-AXI4-Lite       No effect on the port. CTRL and           Every valid and ready low, and clk_cfg
-                AGE_LIMIT keep their values, ERR_STATUS,  stopped low. A transfer in progress is
-                ERR_ID and the MBIST status read as       lost, so the master must be reset with
-                cleared, and MBIST_CTRL.run is cleared.   rst_cfg_n.
+AXI4-Lite       No effect on the port. CTRL and           Every valid and ready low at once, and
+                AGE_LIMIT keep their values, ERR_STATUS,  clk_cfg stopped low after its current
+                ERR_ID and the MBIST status read as       pulse. A transfer in progress is lost,
+                cleared, and MBIST_CTRL.run is cleared.   so the master must be reset with
+                                                          rst_cfg_n.
 Sideband        irq low, clk_cfg_phase keeps running.     clk_cfg_phase held high, irq unchanged.
 ==============  ========================================  ==========================================
 

@@ -82,38 +82,49 @@ mux cell ``u_clocks/u_cfg_clock_mux/u_cell``, not on the divider register.
 While ``test_mode`` is high the mux selects ``clk_core``, so all flops shift
 on one clock.
 
-The divider and ``clk_cfg_phase`` are reset from ``rst_cfg_n`` through their
-own synchronizer on ``clk_core`` (``u_divider_reset_sync``). ``clk_cfg``
-therefore keeps running through a core reset, and the registers stay
-accessible. During a register reset the divider holds ``clk_cfg`` low and
-``clk_cfg_phase`` is held high, so the first ``clk_core`` edge after the
-release is a rising edge of ``clk_cfg``. ``clk_cfg_phase`` is registered on
+The divider and ``clk_cfg_phase`` are reset only from ``rst_cfg_n``, never
+from ``rst_core_n``, so ``clk_cfg`` keeps running through a core reset, and
+the registers stay accessible. During a register reset the divider stops
+``clk_cfg`` low at the end of a whole pulse, six ``clk_core`` edges after
+``rst_cfg_n`` falls, and ``clk_cfg_phase`` is held high. The first
+``clk_core`` edge after the release is a rising edge of ``clk_cfg``.
+``clk_core`` must run while ``rst_cfg_n`` is low. ``clk_cfg_phase`` is registered on
 ``clk_core`` as defined in section 3 of the interface specification, and is
 held at 1 in test mode.
 
 2.2 Resets
 ----------
 
-Both resets are asserted asynchronously and released synchronously, each
-through a synchronizer, as listed below. In ``test_mode`` the raw pins
-bypass the synchronizers. What each reset does at the ports is given in
+``rst_core_n`` is asserted asynchronously and released synchronously.
+Both edges of ``rst_cfg_n`` are synchronized on ``clk_core``, because the
+AXI4-Lite registers drive ``clk_core`` flops that stay out of reset, and
+their outputs must change only at ``clk_core`` edges. The core copies of
+the register controls (enable, age limit, flush, clears, MBIST run) are
+forced to their reset values from the third ``clk_core`` edge after
+``rst_cfg_n`` falls, and the registers are cleared after that same edge.
+Only the AXI4-Lite valids and readies and ``clk_cfg_phase`` follow
+``rst_cfg_n`` at once. In ``test_mode`` the raw pins bypass the
+synchronizers. What each reset does at the ports is given in
 section 7 of the interface specification.
 
 ==========  ====================================  ======================================================
 Reset       Synchronizers                         Resets
 ==========  ====================================  ======================================================
-rst_core_n  u_clocks/u_core_reset_sync, and one   the clk_core domain: partitions, arbiter, tracker,
-            synchronizer in each partition on     epochs, barrier, read routing, MBIST control and
-            its rst_core_n pin                    status, sticky error bits, ERR_ID and irq
-rst_cfg_n   u_clocks/u_cfg_reset_sync on          top_regs and the AXI4-Lite port, the clk_cfg divider
-            clk_cfg, and                          and clk_cfg_phase
-            u_clocks/u_divider_reset_sync on
+rst_core_n  u_clocks/u_core_reset_sync, then one   the clk_core domain: partitions, arbiter, tracker,
+            register stage in each top unit, and  epochs, barrier, read routing, MBIST control and
+            one synchronizer in each partition    status, sticky error bits, ERR_ID and irq
+            on its rst_core_n pin
+rst_cfg_n   u_clocks/u_phase_reset_sync,          top_regs and the AXI4-Lite port, the clk_cfg divider
+            u_cfg_request_sync, u_cfg_reset_sync  and clk_cfg_phase
+            and u_port_reset_sync, all on
             clk_core
 ==========  ====================================  ======================================================
 
 Each partition synchronizes its ``rst_core_n`` input so that it signs off alone
-with that input asynchronous. The releases of the top and of the partitions
-can differ by one cycle. The first allocation event leaves a partition at
+with that input asynchronous. The partitions take the top synchronizer's
+output, and the top units take it through one register stage each, so that
+no reset net crosses the die in one cycle. The top units leave reset one
+edge after the synchronizer and the partitions one cycle after the top. The first allocation event leaves a partition at
 least three cycles after its zone port becomes ready, which covers that
 difference. ``rst_core_n`` is also the AXI reset of the zone ports and of the
 fabric port, so the zone masters and the fabric port must be reset with it. A
@@ -577,7 +588,10 @@ precedence are given in section 9 of the interface specification.
 
 The bridge idle (``STATUS.idle``) is a registered AND of the four partitions'
 ``ctl_idle`` and of the top's queues, stages and credit counters being as
-after reset. ``mbist_start`` is one flop in ``top_mbist`` that fans
+after reset. The barrier, read issue and read data units register their own
+busy terms first, so those reach ``STATUS.idle`` one cycle later than the
+others. The partition terms still cover every transfer accepted before the
+zone ports close, so the MBIST start check 13 cycles later is unchanged. ``mbist_start`` is one flop in ``top_mbist`` that fans
 out to the four partitions.
 
 5 Throughput
@@ -610,10 +624,9 @@ estimates of the placement runs.
 ---------------------
 
 The partition width is set by the nets that pass the macro column, not by
-cell area. The macros block Metal2 and Metal4 and leave few Metal4 tracks free
-over them, so every net that crosses a macro row must run through the spine,
-and about 1,000 nets cross the lowest row. The outline is derived in the
-following table.
+cell area. The macros block Metal1 to Metal4 over their whole area and only
+Metal5 crosses them, horizontally, so every vertical net beside the column
+must run in the spine. The outline is derived in the following table.
 
 ================  ====================  ================================================================
 Item              Value                 Derivation
@@ -623,8 +636,8 @@ Cells             467,845 um2           20,271 cells at the first placement, aft
 Macros            442,587 um2           4 x 702.83 x 136.97 um + 419.95 x 136.97 um
 Core width        1,132.32 um           2,359 sites of 0.48 um, for the macro column of 702.83 um flush
                                         east, its keep-out of 40 um and a spine of 389 um
-Core height       1,621.62 um           429 rows of 3.78 um, for the logic band, the macro column and
-                                        the north band of section 6.2
+Core height       1,621.62 um           429 rows of 3.78 um, for the macro column with its keep-outs
+                                        and the logic band under it (section 6.2)
 Utilization       51.6%                 947,115 um2 of cells, taps, scan flops and macros at the
                                         floorplan, over 1,132.32 x 1,621.62 um
 Outline           1,138.08 x            core plus 6 sites (2.88 um) and one row (3.78 um) on each side
@@ -634,58 +647,59 @@ Outline           1,138.08 x            core plus 6 sites (2.88 um) and one row 
 6.2 Partition arrangement
 -------------------------
 
-The zone logic (ingress, match, tags, merge, B and R) fills a band 440 um
-high along the south edge, followed by a 40 um gap. Above it the five macros
-stand in one column flush against the east edge of the core, and the spine,
-389 um wide, runs north along the west side to the drain output registers in
-the north band. All signal pins of these macros lie on one long edge, so the
-bank macros face each other in pairs across shared channels of standard-cell
-rows (lower macro MX, upper macro R0), and the mask faces the north band. The
-column is listed below from south to north, with positions from the core's
-southwest corner. The gaps are nominal, and each macro is moved up to the
-next row.
+The five macros stand in one column in the northeast corner of the core,
+flush with its north and east edges. The zone logic (ingress, match, tags,
+merge, B and R) fills a band about 650 um high under the column along the
+south edge, and the spine, 389 um wide, runs north along the west side to
+the north pins. No logic lies north or east of the column, so a net between
+two regions never has to cross a macro. All signal pins of these macros lie
+on one long edge, so the bank macros face each other in pairs across shared
+channels of standard-cell rows (lower macro MX, upper macro R0), and the mask
+at the foot of the column faces the band. The column is listed below from
+south to north, with positions in die coordinates (core coordinates are 2.88
+um and 3.78 um less).
 
 ============  ======  ========  ==========  ============================================================
 Instance      Orient  x (um)    y (um)      North of it
 ============  ======  ========  ==========  ============================================================
-u_even_low    MX      429.12    480.06      even channel, 120 um
-u_even_high   R0      429.12    737.10      back-to-back gap, 20 um
-u_odd_low     MX      429.12    895.86      odd channel, 120 um
-u_odd_high    R0      429.12    1,152.90    back-to-back gap, 20 um
-u_mask        MX      712.32    1,311.66    north band, 172.99 um
+u_mask        R0      715.20    653.94      its pin keep-out, then u_even_low
+u_even_low    MX      432.00    812.70      even channel, 120.1 um
+u_even_high   R0      432.00    1,069.74    back-to-back gap, 21.79 um
+u_odd_low     MX      432.00    1,228.50    odd channel, 120.1 um
+u_odd_high    R0      432.00    1,485.54    the north core edge, 2.89 um away
 ============  ======  ========  ==========  ============================================================
 
 Each macro has a placement keep-out of 40 um on its west side towards the
 spine, and 10 um on its pin edge and on its back edge. The east edge is the
 core's. A back-to-back gap is made of the two back keep-outs alone, because no
 vertical wire can leave it past the macros. Each bank channel keeps 100 um of
-rows between its pin keep-outs.
+rows between its pin keep-outs. The pocket west of ``u_mask`` and under
+``u_even_low`` carries a hard placement blockage, since a cell there could be
+reached only across a macro.
 
 The bank and mask write registers and the read capture registers sit in these
 channels beside the pins. Each bank channel carries about 270 wires along its
 length to the spine (write data, strobes and addresses, 64 captured read bits,
 the BIST inputs and the raw read data for the sequencer). Its 100 um of rows
 give 476 tracks on Metal3 and Metal5, so the wires take 57% of them and leave
-room for the registers' local nets. The macros block Metal1 to Metal4, so only
-Metal5 crosses them, where it is shared with the grid straps over the macros.
-Drain beats therefore run west along the channels and north through the spine.
+room for the registers' local nets. Drain beats therefore run west along the
+channels and north through the spine.
 
-During global placement a partial blockage holds the cell density of the
-spine beside the column to 45%, so that wires between the band and the north
-edge still find tracks. It is removed after global placement. Blockages in
-the channels and a higher placement density were tried and raised the
-global-route overflow from 11,588 to 16,543, because the displaced cells moved
-into the spine, so the channels carry no blockage.
+During global placement each bank channel is held to 35% cell density and
+the spine beside the column to 45%. The channels then keep their interface
+registers and take no other logic, which the placer would otherwise pull in
+from the band, and the spine keeps tracks for the wires between the band and
+the north edge. Both limits are removed before legalization. A net that still
+spans two compartments of the column gets a buffer at each channel mouth
+after the clock tree, so that global routing sees the detour.
 
-Pins whose logic lies in the band or the spine are placed over the spine,
-because a wire from a pin over the macros must go round the column. Only the
-drain pins, whose output registers fill the north band, are placed over the
-column. The edges are given in section 6.5.
+Every north pin lies west of the column, so no wire from a pin crosses it.
+The edges are given in section 6.5.
 
-With this arrangement the global-route estimate at placement overflows by
-4,790 (Metal2 1,018, Metal3 336, Metal4 2,959, Metal5 477), over the macros
-and from nets whose pins all lie east of the spine. The partition has not
-been routed (design review R18).
+With this arrangement the global-route estimate has no overflow on any
+layer, both after placement and after the clock tree (run ``zone-route-2``).
+The earlier arrangement, with the column in the middle of the east side,
+overflowed by 4,705 (design review R18).
 
 6.3 Partition port budgets
 --------------------------
@@ -768,11 +782,10 @@ Top         west, from the southwest corner           clk_core, rst_core_n, rst_
                                                       scan_en, scan_in, scan_out, clk_cfg_phase, irq,
                                                       cfg_* (145 in all), on Metal3 at 0.84 um
 Partition   south                                     zone_* (258)
-Partition   north, 0 to 200 um, above the spine       clk_core, rst_core_n
-Partition   north, 210 um to the column at 432.00 um  ord_*, cpl_*, rdat_*, ctl_*, mbist_*, test_mode,
+Partition   north, 0 to 20 um                         clk_core, rst_core_n
+Partition   north, 25 to 215 um                       ord_*, cpl_*, rdat_*, ctl_*, mbist_*, test_mode,
                                                       scan_en, scan_in, scan_out (166)
-Partition   north, 432.00 um to 5 um short of the     drn_* (179)
-            east end, over the macro column
+Partition   north, 225 to 427 um, west of the column  drn_* (179)
 ==========  ========================================  ==================================================
 
 Signals use Metal1 to Metal5 at both levels. The partition grid uses Metal5 and

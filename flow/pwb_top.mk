@@ -6,6 +6,7 @@ TOP_BUILD      ?= $(BUILD)/flow-top
 TOP_THREADS    := 4
 TOP_CONFIG      = $(CURDIR)/flow/pwb_top/config.mk
 TOP_HOOKS       = $(wildcard flow/pwb_top/*.tcl)
+TOP_SCAN_HOOK   = flow/pwb_zone/scan_replace.tcl
 TOP_RESULTS     = $(TOP_BUILD)/results/ihp-sg13g2/pwb_top/base
 TOP_STAMPS      = $(TOP_BUILD)/stamps
 TOP_SYNTH_V     = $(TOP_RESULTS)/1_2_yosys.v
@@ -86,7 +87,7 @@ top-synth: $(if $(filter $(TOP_ABSTRACT),$(ZONE_VIEWS)),top-abstract)
 # The partitions are placed by floorplan.tcl, so the stock macro placer is
 # skipped. It would refuse the fixed blocks (MPL-0065).
 top-floorplan: top-synth
-	$(call top_stage,floorplan,$(TOP_STAMPS)/synth $(TOP_CONFIG) $(TOP_HOOKS) $(TOP_SDC), \
+	$(call top_stage,floorplan,$(TOP_STAMPS)/synth $(TOP_CONFIG) $(TOP_HOOKS) $(TOP_SCAN_HOOK) $(TOP_SDC), \
 	  $(TOP_RESULTS)/2_floorplan.odb, \
 	  $(TOP_ORFS) do-2_1_floorplan && \
 	  cp $(TOP_RESULTS)/2_1_floorplan.odb $(TOP_RESULTS)/2_2_floorplan_macro.odb && \

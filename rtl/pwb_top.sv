@@ -196,7 +196,9 @@ module pwb_top (
   // ==========================================================================
   logic clk_cfg;
   logic rst_core_sync_n;
-  logic rst_cfg_sync_n;
+  logic rst_cfg_core_n;
+  logic rst_cfg_regs_n;
+  logic rst_cfg_port_n;
 
   top_clocks u_clocks (
     .clk_core        (clk_core),
@@ -205,9 +207,50 @@ module pwb_top (
     .test_mode       (test_mode),
     .clk_cfg         (clk_cfg),
     .rst_core_sync_n (rst_core_sync_n),
-    .rst_cfg_sync_n  (rst_cfg_sync_n),
+    .rst_cfg_core_n  (rst_cfg_core_n),
+    .rst_cfg_regs_n  (rst_cfg_regs_n),
+    .rst_cfg_port_n  (rst_cfg_port_n),
     .clk_cfg_phase   (clk_cfg_phase)
   );
+
+  // --------------------------------------------------------------------------
+  // Core reset stages
+  // --------------------------------------------------------------------------
+  // The synchronized core reset passes one register per unit, and one per
+  // port for top_epochs, so that no reset net spans the strip in one cycle.
+  // Every stage is asserted with the synchronizer and released one edge after
+  // it. The partitions take the synchronizer's output and synchronize it
+  // again, so they leave reset one edge after the units. A stage of their own
+  // would add a further edge and put the zone readies past 8 cycles from the
+  // release.
+  localparam int RESET_ARBITER = 0;
+  localparam int RESET_TRACKER = 1;
+  localparam int RESET_BARRIER = 2;
+  localparam int RESET_ISSUE   = 3;
+  localparam int RESET_RDATA   = 4;
+  localparam int RESET_ERRORS  = 5;
+  localparam int RESET_CONTROL = 6;
+  localparam int RESET_EPOCHS  = 7;
+  localparam int RESET_STAGES  = 11;
+
+  logic [RESET_STAGES-1:0] rst_unit_n;
+
+  for (genvar u = 0; u < RESET_STAGES; u++) begin : g_reset_stage
+    logic stage_q;
+
+    // Kept, because synthesis would merge the identical stages into one.
+    (* keep *)
+    always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+      if (!rst_core_sync_n) begin
+        stage_q <= 1'b0;
+      end else begin
+        stage_q <= 1'b1;
+      end
+    end
+
+    // Scan controls every reset directly from the pin in test mode.
+    assign rst_unit_n[u] = test_mode ? rst_core_n : stage_q;
+  end
 
   // ==========================================================================
   // Partition buses
@@ -256,7 +299,7 @@ module pwb_top (
   // ==========================================================================
   pwb_zone u_zone0 (
     .clk_core         (clk_core),
-    .rst_core_n       (rst_core_n),
+    .rst_core_n       (rst_core_sync_n),
     .zone_awvalid     (zone0_awvalid),
     .zone_awready     (zone0_awready),
     .zone_awid        (zone0_awid),
@@ -328,7 +371,7 @@ module pwb_top (
   // ==========================================================================
   pwb_zone u_zone1 (
     .clk_core         (clk_core),
-    .rst_core_n       (rst_core_n),
+    .rst_core_n       (rst_core_sync_n),
     .zone_awvalid     (zone1_awvalid),
     .zone_awready     (zone1_awready),
     .zone_awid        (zone1_awid),
@@ -400,7 +443,7 @@ module pwb_top (
   // ==========================================================================
   pwb_zone u_zone2 (
     .clk_core         (clk_core),
-    .rst_core_n       (rst_core_n),
+    .rst_core_n       (rst_core_sync_n),
     .zone_awvalid     (zone2_awvalid),
     .zone_awready     (zone2_awready),
     .zone_awid        (zone2_awid),
@@ -472,7 +515,7 @@ module pwb_top (
   // ==========================================================================
   pwb_zone u_zone3 (
     .clk_core         (clk_core),
-    .rst_core_n       (rst_core_n),
+    .rst_core_n       (rst_core_sync_n),
     .zone_awvalid     (zone3_awvalid),
     .zone_awready     (zone3_awready),
     .zone_awid        (zone3_awid),
@@ -544,7 +587,7 @@ module pwb_top (
   // ==========================================================================
   top_arbiter u_arbiter (
     .clk         (clk_core),
-    .rst_n       (rst_core_sync_n),
+    .rst_n       (rst_unit_n[RESET_ARBITER]),
     .drn_valid   (drn_valid),
     .drn_ready   (drn_ready),
     .drn_addr    (drn_addr),
@@ -586,20 +629,18 @@ module pwb_top (
   logic [3:0][2:0]    read_size;
   logic [3:0][1:0]    read_burst;
 
-  logic               done_valid;
-  logic [1:0]         done_port;
-  logic [3:0]         done_id;
-  logic [1:0]         done_epoch;
-  logic [3:0]         done_port_hot;
-  logic [15:0]        done_id_hot;
-  logic [3:0]         done_epoch_hot;
+  logic [3:0]         done_valid;
+  logic [3:0][3:0]    done_id;
+  logic [3:0][1:0]    done_epoch;
+  logic [3:0][15:0]   done_id_hot;
+  logic [3:0][3:0]    done_epoch_hot;
 
-  logic               drain_valid;
-  logic [1:0]         drain_port;
-  logic [3:0]         drain_id;
-  logic [1:0]         drain_epoch;
-  logic               drain_armed;
-  logic [3:0][15:0][3:0]  drain_one;
+  logic [3:0]         drain_valid;
+  logic [3:0]         slot_done_valid;
+  logic [3:0][3:0]    slot_done_id;
+  logic [3:0][3:0]    slot_done_epoch_hot;
+  logic [3:0][2:0]    slot_load;
+  logic [3:0][2:0][3:0]  slot_one;
 
   logic               b_error_resp;
   logic               b_error_unknown;
@@ -611,7 +652,7 @@ module pwb_top (
     .LINES (LINES)
   ) u_epochs (
     .clk            (clk_core),
-    .rst_n          (rst_core_sync_n),
+    .rst_n          (rst_unit_n[RESET_EPOCHS+3:RESET_EPOCHS]),
     .ord_valid      (ord_valid),
     .ord_read       (ord_read),
     .ord_line       (ord_line),
@@ -632,47 +673,43 @@ module pwb_top (
     .read_size      (read_size),
     .read_burst     (read_burst),
     .done_valid     (done_valid),
-    .done_port      (done_port),
     .done_id        (done_id),
     .done_epoch     (done_epoch),
-    .done_port_hot  (done_port_hot),
     .done_id_hot    (done_id_hot),
     .done_epoch_hot (done_epoch_hot),
     .drain_valid    (drain_valid),
-    .drain_port     (drain_port),
-    .drain_id       (drain_id),
-    .drain_epoch    (drain_epoch),
-    .drain_armed    (drain_armed),
-    .drain_one      (drain_one),
+    .slot_load      (slot_load),
+    .slot_one       (slot_one),
     .busy           (epochs_busy)
   );
 
   top_tracker #(
-    .LINES (LINES)
+    .LINES               (LINES)
   ) u_tracker (
-    .clk            (clk_core),
-    .rst_n          (rst_core_sync_n),
-    .alloc_valid    (alloc_valid),
-    .alloc_line     (alloc_line),
-    .alloc_id       (alloc_id),
-    .alloc_epoch    (alloc_epoch),
-    .fab_bvalid     (fab_bvalid),
-    .fab_bready     (fab_bready),
-    .fab_bid        (fab_bid),
-    .fab_bresp      (fab_bresp),
-    .done_valid     (done_valid),
-    .done_port      (done_port),
-    .done_id        (done_id),
-    .done_epoch     (done_epoch),
-    .done_port_hot  (done_port_hot),
-    .done_id_hot    (done_id_hot),
-    .done_epoch_hot (done_epoch_hot),
-    .cpl_valid      (cpl_valid),
-    .cpl_line       (cpl_line),
-    .error_resp     (b_error_resp),
-    .error_unknown  (b_error_unknown),
-    .error_id       (b_error_id),
-    .busy           (tracker_busy)
+    .clk                 (clk_core),
+    .rst_n               (rst_unit_n[RESET_TRACKER]),
+    .alloc_valid         (alloc_valid),
+    .alloc_line          (alloc_line),
+    .alloc_id            (alloc_id),
+    .alloc_epoch         (alloc_epoch),
+    .fab_bvalid          (fab_bvalid),
+    .fab_bready          (fab_bready),
+    .fab_bid             (fab_bid),
+    .fab_bresp           (fab_bresp),
+    .done_valid          (done_valid),
+    .done_id             (done_id),
+    .done_epoch          (done_epoch),
+    .done_id_hot         (done_id_hot),
+    .done_epoch_hot      (done_epoch_hot),
+    .slot_done_valid     (slot_done_valid),
+    .slot_done_id        (slot_done_id),
+    .slot_done_epoch_hot (slot_done_epoch_hot),
+    .cpl_valid           (cpl_valid),
+    .cpl_line            (cpl_line),
+    .error_resp          (b_error_resp),
+    .error_unknown       (b_error_unknown),
+    .error_id            (b_error_id),
+    .busy                (tracker_busy)
   );
 
   // ==========================================================================
@@ -710,7 +747,7 @@ module pwb_top (
 
   top_barrier u_barrier (
     .clk            (clk_core),
-    .rst_n          (rst_core_sync_n),
+    .rst_n          (rst_unit_n[RESET_BARRIER]),
     .read_valid     (read_valid),
     .read_id        (read_id),
     .read_wait      (read_wait),
@@ -718,12 +755,15 @@ module pwb_top (
     .read_len       (read_len),
     .read_size      (read_size),
     .read_burst     (read_burst),
+    .done_valid     (slot_done_valid),
+    .done_id        (slot_done_id),
+    .done_epoch_hot (slot_done_epoch_hot),
+    .alloc_valid    (alloc_valid),
+    .alloc_id       (alloc_id),
+    .alloc_epoch    (alloc_epoch),
+    .slot_load      (slot_load),
+    .slot_one       (slot_one),
     .drain_valid    (drain_valid),
-    .drain_port     (drain_port),
-    .drain_id       (drain_id),
-    .drain_epoch    (drain_epoch),
-    .drain_armed    (drain_armed),
-    .drain_one      (drain_one),
     .head_valid     (head_valid),
     .head_id        (head_id),
     .head_addr      (head_addr),
@@ -740,7 +780,7 @@ module pwb_top (
 
   top_read_issue u_read_issue (
     .clk            (clk_core),
-    .rst_n          (rst_core_sync_n),
+    .rst_n          (rst_unit_n[RESET_ISSUE]),
     .head_valid     (head_valid),
     .head_id        (head_id),
     .head_addr      (head_addr),
@@ -786,7 +826,7 @@ module pwb_top (
 
   top_rdata u_rdata (
     .clk              (clk_core),
-    .rst_n            (rst_core_sync_n),
+    .rst_n            (rst_unit_n[RESET_RDATA]),
     .fab_rvalid       (fab_rvalid),
     .fab_rready       (fab_rready),
     .fab_rid          (fab_rid),
@@ -825,7 +865,7 @@ module pwb_top (
 
   top_errors u_errors (
     .clk             (clk_core),
-    .rst_n           (rst_core_sync_n),
+    .rst_n           (rst_unit_n[RESET_ERRORS]),
     .b_error_resp    (b_error_resp),
     .b_error_unknown (b_error_unknown),
     .b_error_id      (b_error_id),
@@ -846,8 +886,12 @@ module pwb_top (
   logic [3:0]         ctl_idle_q;
   logic               idle;
 
-  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
-    if (!rst_core_sync_n) begin
+  logic               rst_control_n;
+
+  assign rst_control_n = rst_unit_n[RESET_CONTROL];
+
+  always_ff @(posedge clk_core or negedge rst_control_n) begin
+    if (!rst_control_n) begin
       ctl_enable    <= 1'b0;
       ctl_age_limit <= '0;
       ctl_flush     <= 1'b0;
@@ -876,9 +920,11 @@ module pwb_top (
 
   top_regs u_regs (
     .clk_core        (clk_core),
-    .rst_core_n      (rst_core_sync_n),
+    .rst_core_n      (rst_control_n),
     .clk_cfg         (clk_cfg),
-    .rst_cfg_n       (rst_cfg_sync_n),
+    .rst_regs_n      (rst_cfg_regs_n),
+    .rst_port_n      (rst_cfg_port_n),
+    .rst_cfg_core_n  (rst_cfg_core_n),
     .cfg_awvalid     (cfg_awvalid),
     .cfg_awready     (cfg_awready),
     .cfg_awaddr      (cfg_awaddr),
@@ -914,7 +960,7 @@ module pwb_top (
 
   top_mbist u_mbist (
     .clk_core    (clk_core),
-    .rst_core_n  (rst_core_sync_n),
+    .rst_core_n  (rst_control_n),
     .run         (mbist_run),
     .bridge_idle (idle),
     .run_clear   (mbist_run_clear),

@@ -178,7 +178,10 @@ module top_arbiter (
           fab_awaddr <= {line_addr, 6'd0};
         end
       end
-      if (line_first && (!aw_free || spare_valid)) begin
+      // A new line never meets a full queue, because line_hold stops it,
+      // so the spare takes every first beat without waiting for
+      // fab_awready. It is read only when spare_valid is set.
+      if (line_first) begin
         spare_id   <= line_id;
         spare_addr <= line_addr;
       end

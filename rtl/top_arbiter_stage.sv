@@ -62,6 +62,38 @@ module top_arbiter_stage #(
   end
 
   // --------------------------------------------------------------------------
+  // Payload select
+  // --------------------------------------------------------------------------
+  // The grant selects every payload bit of both registers below. Each slice
+  // of 32 bits has its own copy of the grant register, kept apart in
+  // synthesis, so that no single net fans out to the whole line.
+  localparam int SLICES = (WIDTH + 31) / 32;
+
+  logic [SLICES-1:0]  grant_copy;
+  logic [WIDTH-1:0]   granted_payload;
+
+  for (genvar c = 0; c < SLICES; c++) begin : g_grant_copy
+    logic copy_q;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        copy_q <= 1'b0;
+      end else begin
+        copy_q <= grant_next;
+      end
+    end
+
+    assign grant_copy[c] = copy_q;
+  end
+
+  always_comb begin
+    for (int b = 0; b < WIDTH; b++) begin
+      granted_payload[b] = in_payload[grant_copy[b / 32]][b];
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Output register and skid
   // --------------------------------------------------------------------------
   logic              skid_valid;
@@ -102,6 +134,15 @@ module top_arbiter_stage #(
       ready_q[1] <= ~skid_valid_next &  grant_next & (mid_line_next | ~line_hold);
       skid_valid <= skid_valid_next;
 
+      // An empty skid loads the granted beat in every cycle, and keeps it
+      // only if the output register is full. Its load enable then does not
+      // wait for out_ready, which arrives late at the fabric port.
+      if (!skid_valid) begin
+        skid_payload <= granted_payload;
+        skid_source  <= grant;
+        skid_last    <= in_last[grant];
+      end
+
       if (skid_valid) begin
         if (main_free) begin
           out_valid   <= 1'b1;
@@ -112,13 +153,9 @@ module top_arbiter_stage #(
       end else if (take) begin
         if (main_free) begin
           out_valid   <= 1'b1;
-          out_payload <= in_payload[grant];
+          out_payload <= granted_payload;
           out_source  <= grant;
           out_last    <= in_last[grant];
-        end else begin
-          skid_payload <= in_payload[grant];
-          skid_source  <= grant;
-          skid_last    <= in_last[grant];
         end
       end else if (out_ready) begin
         out_valid <= 1'b0;

@@ -1,7 +1,9 @@
 // ============================================================================
 // top_barrier.sv : held reads, in-order release and port heads
 // ============================================================================
-module top_barrier (
+module top_barrier #(
+  parameter int SLOTS = 3
+) (
   input  logic                   clk,
   input  logic                   rst_n,
 
@@ -14,13 +16,20 @@ module top_barrier (
   input  logic [3:0][2:0]        read_size,
   input  logic [3:0][1:0]        read_burst,
 
-  // epoch count reached zero
-  input  logic                   drain_valid,
-  input  logic [1:0]             drain_port,
-  input  logic [3:0]             drain_id,
-  input  logic [1:0]             drain_epoch,
-  input  logic                   drain_armed,
-  input  logic [3:0][15:0][3:0]  drain_one,
+  // completed lines and allocations of this cycle, per port
+  input  logic [3:0]             done_valid,
+  input  logic [3:0][3:0]        done_id,
+  input  logic [3:0][3:0]        done_epoch_hot,
+  input  logic [3:0]             alloc_valid,
+  input  logic [3:0][3:0]        alloc_id,
+  input  logic [3:0][1:0]        alloc_epoch,
+
+  // count-is-one flags of each slot's ID, registered in top_epochs
+  output logic [3:0][SLOTS-1:0]       slot_load,
+  input  logic [3:0][SLOTS-1:0][3:0]  slot_one,
+
+  // epoch count reached zero, for the checks only
+  input  logic [3:0]             drain_valid,
 
   // queue heads to the AR issue
   output logic [3:0]             head_valid,
@@ -37,8 +46,6 @@ module top_barrier (
 
   output logic                   busy
 );
-
-  localparam int SLOTS = 3;
 
   // --------------------------------------------------------------------------
   // Held reads
@@ -86,6 +93,13 @@ module top_barrier (
     end
   end
 
+  // arrivals, for the flag lookup in top_epochs
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      slot_load[p] = {SLOTS{read_valid[p]}} & arrive_slot[p];
+    end
+  end
+
   for (genvar p = 0; p < 4; p++) begin : g_arrive_piece
     top_read_piece u_first_piece (
       .addr      (read_addr[p][6:0]),
@@ -104,40 +118,46 @@ module top_barrier (
   // --------------------------------------------------------------------------
   // The head of an ID is the oldest held slot of that ID in its port. Its
   // wait mask loses an epoch in the cycle that epoch drains, and it is
-  // released in that same cycle when nothing is left. The release looks up
-  // the count-is-one flag of its own last epoch, so it does not wait for the
-  // 256-way select of the drain.
-  logic [3:0]                   drain_epoch_hot;
-  logic [3:0][SLOTS-1:0][3:0]   wait_after;
+  // released in that same cycle when nothing is left. The drain is found per
+  // slot from registers only: the completion's ID against the slot's, and
+  // the count-is-one flags that top_epochs has already selected by the
+  // slot's ID. An allocation into the same port, ID and epoch in this cycle
+  // cancels the drain.
+  logic [3:0][3:0]              alloc_epoch_hot;
   logic [3:0][SLOTS-1:0]        held;
   logic [3:0][SLOTS-1:0]        id_head;
+  logic [3:0][SLOTS-1:0]        refill;
   logic [3:0][SLOTS-1:0]        drain_hit;
-  logic [3:0][SLOTS-1:0]        last_one;
+  logic [3:0][SLOTS-1:0]        wait_zero;
+  logic [3:0][SLOTS-1:0]        wait_last;
+  logic [3:0][SLOTS-1:0][3:0]   wait_after;
   logic [3:0][SLOTS-1:0]        release_now;
-
-  assign drain_epoch_hot = 4'b0001 << drain_epoch;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
+      alloc_epoch_hot[p] = 4'b0001 << alloc_epoch[p];
       for (int k = 0; k < SLOTS; k++) begin
         held[p][k] = slot_busy[p][k] & ~slot_released[p][k];
       end
     end
     for (int p = 0; p < 4; p++) begin
       for (int k = 0; k < SLOTS; k++) begin
-        drain_hit[p][k]  = (drain_port == 2'(p)) & (drain_id == slot_id[p][k]);
+        refill[p][k]    = alloc_valid[p] & (alloc_id[p] == slot_id[p][k]) & ((alloc_epoch_hot[p] & done_epoch_hot[p]) != 4'd0);
+        drain_hit[p][k] = done_valid[p] & (done_id[p] == slot_id[p][k]) & ~refill[p][k]
+                        & ((slot_one[p][k] & done_epoch_hot[p]) != 4'd0);
+        wait_zero[p][k] = (slot_wait[p][k] == 4'd0);
+        wait_last[p][k] = ((slot_wait[p][k] & ~done_epoch_hot[p]) == 4'd0);
         wait_after[p][k] = slot_wait[p][k];
-        if (drain_valid && drain_hit[p][k]) begin
-          wait_after[p][k] = slot_wait[p][k] & ~drain_epoch_hot;
+        if (drain_hit[p][k]) begin
+          wait_after[p][k] = slot_wait[p][k] & ~done_epoch_hot[p];
         end
-        last_one[p][k] = (slot_wait[p][k] == drain_epoch_hot) & ((drain_one[p][slot_id[p][k]] & slot_wait[p][k]) != 4'd0);
         id_head[p][k] = 1'b1;
         for (int j = 0; j < SLOTS; j++) begin
           if (j != k && held[p][j] && slot_older[p][k][j] && slot_id[p][j] == slot_id[p][k]) begin
             id_head[p][k] = 1'b0;
           end
         end
-        release_now[p][k] = held[p][k] & id_head[p][k] & ((slot_wait[p][k] == 4'd0) | (drain_armed & drain_hit[p][k] & last_one[p][k]));
+        release_now[p][k] = held[p][k] & id_head[p][k] & (wait_zero[p][k] | (drain_hit[p][k] & wait_last[p][k]));
       end
     end
   end
@@ -364,7 +384,7 @@ module top_barrier (
             slot_started[p][k]  <= 1'b0;
           end
 
-          if (read_valid[p] && arrive_slot[p][k]) begin
+          if (slot_load[p][k]) begin
             slot_busy[p][k]      <= 1'b1;
             slot_released[p][k]  <= 1'b0;
             slot_started[p][k]   <= 1'b0;
@@ -393,7 +413,14 @@ module top_barrier (
   // --------------------------------------------------------------------------
   // Status
   // --------------------------------------------------------------------------
-  assign busy = |slot_busy;
+  // registered per unit, so that the bridge idle only gathers flops
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= |slot_busy;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Checks
@@ -406,6 +433,8 @@ module top_barrier (
     for (genvar k = 0; k < SLOTS; k++) begin : g_slot
       release_rule : assert property (@(posedge clk) disable iff (!rst_n)
         release_now[p][k] == (held[p][k] && id_head[p][k] && wait_after[p][k] == 4'd0));
+      drain_lookup : assert property (@(posedge clk) disable iff (!rst_n)
+        drain_hit[p][k] == (drain_valid[p] && done_id[p] == slot_id[p][k]));
     end
   end
 

@@ -8,12 +8,11 @@ module top_clocks (
   input  logic test_mode,
   output logic clk_cfg,
   output logic rst_core_sync_n,
-  output logic rst_cfg_sync_n,
+  output logic rst_cfg_core_n,
+  output logic rst_cfg_regs_n,
+  output logic rst_cfg_port_n,
   output logic clk_cfg_phase
 );
-
-  logic rst_divider_n;
-  logic divider;
 
   // core reset
   pwb_reset_sync u_core_reset_sync (
@@ -23,31 +22,58 @@ module top_clocks (
     .rst_out_n (rst_core_sync_n)
   );
 
-  // The divider is reset from rst_cfg_n, so that clk_cfg keeps running
-  // through a core reset and the registers stay accessible.
-  pwb_reset_sync u_divider_reset_sync (
+  // ==========================================================================
+  // Register reset sequence
+  // ==========================================================================
+  // Both edges of rst_cfg_n are synchronized on clk_core, because the
+  // registers feed clk_core flops that stay out of reset. The pin reaches
+  // only the clears of u_phase_reset_sync, whose output is synchronized
+  // again here for its falling edge. The sequence is:
+  //   rst_cfg_core_n   falls first and forces the core copies of the controls
+  //   rst_cfg_regs_n   clears the registers one clk_core edge later
+  //   divider          runs two more edges, so clk_cfg rises at least once on
+  //                    the cleared registers, then stops low at an edge
+  // After the release clk_cfg starts first, the registers leave reset two
+  // clk_cfg edges later, and the force and the port follow them. No clk_cfg
+  // pulse is cut short. The chain has no reset of its own, so clk_core must
+  // run while rst_cfg_n is low.
+  logic       rst_phase_n;
+  logic       cfg_request_n;
+  logic       cfg_clear_n;
+  logic       rst_cfg_clear_n;
+  logic [1:0] divider_hold;
+  logic       divider_run;
+  logic       divider;
+
+  pwb_reset_sync u_phase_reset_sync (
     .clk       (clk_core),
     .rst_in_n  (rst_cfg_n),
     .test_mode (test_mode),
-    .rst_out_n (rst_divider_n)
+    .rst_out_n (rst_phase_n)
   );
 
+  pwb_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_cfg_request_sync (
+    .clk   (clk_core),
+    .rst_n (1'b1),
+    .d     (rst_phase_n),
+    .q     (cfg_request_n)
+  );
+
+  always_ff @(posedge clk_core) begin
+    cfg_clear_n  <= cfg_request_n;
+    divider_hold <= {divider_hold[0], cfg_clear_n};
+  end
+
+  assign divider_run = cfg_clear_n | divider_hold[1];
+
   // divide by 2
-  always_ff @(posedge clk_core or negedge rst_divider_n) begin
-    if (!rst_divider_n) begin
+  always_ff @(posedge clk_core) begin
+    if (!divider_run) begin
       divider <= 1'b0;
     end else begin
       divider <= ~divider;
-    end
-  end
-
-  // Phase is high in reset, because the first divider edge after release
-  // is a rising edge of clk_cfg.
-  always_ff @(posedge clk_core or negedge rst_divider_n) begin
-    if (!rst_divider_n) begin
-      clk_cfg_phase <= 1'b1;
-    end else begin
-      clk_cfg_phase <= divider | test_mode;
     end
   end
 
@@ -59,12 +85,47 @@ module top_clocks (
     .clk_out (clk_cfg)
   );
 
-  // configuration reset
+  // Scan controls every reset directly from the pin in test mode.
+  assign rst_cfg_clear_n = test_mode ? rst_cfg_n : cfg_clear_n;
+
   pwb_reset_sync u_cfg_reset_sync (
     .clk       (clk_cfg),
-    .rst_in_n  (rst_cfg_n),
+    .rst_in_n  (rst_cfg_clear_n),
     .test_mode (test_mode),
-    .rst_out_n (rst_cfg_sync_n)
+    .rst_out_n (rst_cfg_regs_n)
   );
+
+  // The force holds until the registers are out of reset.
+  assign rst_cfg_core_n = test_mode ? rst_cfg_n : cfg_request_n & rst_cfg_regs_n;
+
+  // ==========================================================================
+  // Port reset and phase
+  // ==========================================================================
+  // The AXI4-Lite handshake flops and clk_cfg_phase drive ports only, so they
+  // are cleared at once by rst_cfg_n. The port leaves reset two clk_cfg edges
+  // after the registers, so that it never accepts a transfer that the held
+  // write cannot take.
+  logic port_sync_n;
+
+  pwb_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_port_reset_sync (
+    .clk   (clk_cfg),
+    .rst_n (rst_cfg_n),
+    .d     (rst_cfg_regs_n),
+    .q     (port_sync_n)
+  );
+
+  assign rst_cfg_port_n = test_mode ? rst_cfg_n : port_sync_n;
+
+  // Phase is high while clk_cfg is stopped, because the first divider edge
+  // after the release is a rising edge.
+  always_ff @(posedge clk_core or negedge rst_phase_n) begin
+    if (!rst_phase_n) begin
+      clk_cfg_phase <= 1'b1;
+    end else begin
+      clk_cfg_phase <= ~divider_run | divider | test_mode;
+    end
+  end
 
 endmodule

@@ -271,7 +271,14 @@ module top_rdata (
     end
   end
 
-  assign busy = r_valid_q | push_valid | (|entry_valid) | (|rdat_valid);
+  // registered per unit, so that the bridge idle only gathers flops
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= r_valid_q | push_valid | (|entry_valid) | (|rdat_valid);
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Checks

@@ -314,7 +314,14 @@ module top_read_issue (
     end
   end
 
-  assign busy = fab_arvalid | skid_valid | ~credits_full;
+  // registered per unit, so that the bridge idle only gathers flops
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= fab_arvalid | skid_valid | ~credits_full;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Checks

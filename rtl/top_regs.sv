@@ -5,7 +5,9 @@ module top_regs (
   input  logic         clk_core,
   input  logic         rst_core_n,
   input  logic         clk_cfg,
-  input  logic         rst_cfg_n,
+  input  logic         rst_regs_n,
+  input  logic         rst_port_n,
+  input  logic         rst_cfg_core_n,
 
   // AXI4-Lite slave on clk_cfg
   input  logic         cfg_awvalid,
@@ -113,24 +115,37 @@ module top_regs (
     endcase
   end
 
+  // The port's handshake flops are cleared the moment rst_cfg_n falls. The
+  // held write and the registers below wait for the sequenced reset. A write
+  // disturbed by the clear reaches the registers one clk_cfg edge later at
+  // the earliest, when the core copies are already forced.
+  always_ff @(posedge clk_cfg or negedge rst_port_n) begin
+    if (!rst_port_n) begin
+      cfg_awready <= 1'b0;
+      cfg_wready  <= 1'b0;
+      cfg_bvalid  <= 1'b0;
+      cfg_bresp   <= RESP_OKAY;
+    end else begin
+      cfg_awready <= !aw_held_next && !bvalid_next;
+      cfg_wready  <= !w_held_next && !bvalid_next;
+      cfg_bvalid  <= bvalid_next;
+      if (write_fire) begin
+        cfg_bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
+      end
+    end
+  end
+
   // AW and W are held until both are present, then the write completes
-  always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
-    if (!rst_cfg_n) begin
+  always_ff @(posedge clk_cfg or negedge rst_regs_n) begin
+    if (!rst_regs_n) begin
       aw_held        <= 1'b0;
       w_held         <= 1'b0;
       write_word     <= 10'd0;
       write_byte     <= 8'd0;
       write_low_byte <= 1'b0;
-      cfg_awready    <= 1'b0;
-      cfg_wready     <= 1'b0;
-      cfg_bvalid     <= 1'b0;
-      cfg_bresp      <= RESP_OKAY;
     end else begin
-      aw_held     <= aw_held_next;
-      w_held      <= w_held_next;
-      cfg_awready <= !aw_held_next && !bvalid_next;
-      cfg_wready  <= !w_held_next && !bvalid_next;
-      cfg_bvalid  <= bvalid_next;
+      aw_held <= aw_held_next;
+      w_held  <= w_held_next;
 
       if (aw_take) begin
         write_word <= cfg_awaddr[11:2];
@@ -139,10 +154,6 @@ module top_regs (
       if (w_take) begin
         write_byte     <= cfg_wdata[7:0];
         write_low_byte <= cfg_wstrb[0];
-      end
-
-      if (write_fire) begin
-        cfg_bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
       end
     end
   end
@@ -156,17 +167,18 @@ module top_regs (
   logic [7:0] age_limit;
   logic       flush_request;
   logic [2:0] error_clear_request;
+  logic       run_request;
 
   // Every writable field is in byte 0, so only that strobe is used.
   assign write_low = write_fire && write_low_byte;
 
-  always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
-    if (!rst_cfg_n) begin
+  always_ff @(posedge clk_cfg or negedge rst_regs_n) begin
+    if (!rst_regs_n) begin
       enable              <= 1'b1;
       age_limit           <= AGE_LIMIT_RESET;
       flush_request       <= 1'b0;
       error_clear_request <= 3'd0;
-      mbist_run           <= 1'b0;
+      run_request         <= 1'b0;
     end else begin
       flush_request       <= write_low && write_word == FLUSH_WORD && write_byte[0];
       error_clear_request <= (write_low && write_word == ERR_STATUS_WORD) ? write_byte[2:0] : 3'd0;
@@ -183,9 +195,9 @@ module top_regs (
       // on a core reset, or on a write of 0. A write of 1 during a request
       // changes nothing.
       if (mbist_run_clear) begin
-        mbist_run <= 1'b0;
+        run_request <= 1'b0;
       end else if (write_low && write_word == MBIST_CTRL_WORD) begin
-        mbist_run <= write_byte[0];
+        run_request <= write_byte[0];
       end
     end
   end
@@ -232,7 +244,7 @@ module top_regs (
         read_value[7:0] = error_id;
       end
       MBIST_CTRL_WORD: begin
-        read_value[0] = mbist_run;
+        read_value[0] = run_request;
       end
       MBIST_FAIL_WORD: begin
         read_value[19:0] = mbist_fail;
@@ -243,8 +255,8 @@ module top_regs (
     endcase
   end
 
-  always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
-    if (!rst_cfg_n) begin
+  always_ff @(posedge clk_cfg or negedge rst_port_n) begin
+    if (!rst_port_n) begin
       cfg_arready <= 1'b0;
       cfg_rvalid  <= 1'b0;
       cfg_rdata   <= 32'd0;
@@ -270,9 +282,22 @@ module top_regs (
   // is passed on, so that one write gives exactly one pulse. ctl_enable
   // leaves reset low to avoid one ready cycle before the register value
   // arrives.
+  //
+  // rst_cfg_core_n falls one core cycle before the registers are cleared
+  // and rises as they leave reset, before a clk_cfg edge can change them.
+  // While it is low the copies take the registers' reset values and ignore
+  // the registers, so a register reset alone never changes a copy inside
+  // its setup window.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       ctl_enable       <= 1'b0;
+      ctl_age_limit    <= AGE_LIMIT_RESET;
+      ctl_flush        <= 1'b0;
+      flush_seen       <= 1'b0;
+      error_clear      <= 3'd0;
+      error_clear_seen <= 3'd0;
+    end else if (!rst_cfg_core_n) begin
+      ctl_enable       <= !mbist_hold;
       ctl_age_limit    <= AGE_LIMIT_RESET;
       ctl_flush        <= 1'b0;
       flush_seen       <= 1'b0;
@@ -287,5 +312,8 @@ module top_regs (
       error_clear_seen <= error_clear_request;
     end
   end
+
+  // The run request reaches the sequencer gated in the same way.
+  assign mbist_run = run_request && rst_cfg_core_n;
 
 endmodule

@@ -47,8 +47,9 @@ foreach name $zones {
 # Scan flops
 # ----------------------------------------------------------------------------
 
-# Scan replacement must come before the power grid, where it crashes on this kit.
-scan_replace
+# The partition's own step, which also stops on any flop left plain. It must
+# come before the power grid, where scan replacement crashes on this kit.
+source [file join [file dirname [file normalize [info script]]] .. pwb_zone scan_replace.tcl]
 
 # ----------------------------------------------------------------------------
 # Pins
