@@ -1,5 +1,5 @@
 # ============================================================================
-# pwb_zone.mk : partition flow through placement
+# pwb_zone.mk : partition flow from RTL to GDS and views
 # ============================================================================
 # Each stage reruns when the content of its inputs changes. A stamp holds the
 # SHA-256 of those files and of the previous stage's stamp.
@@ -42,6 +42,7 @@ zone_hash = cat $(1) $(2) | sha256sum | cut -d' ' -f1
 ZONE_LOCK = flock $(ZONE_WORK)/.lock
 
 .PHONY: zone-synth zone-floorplan zone-place zone-report zone-image check-floorplan check-floorplan-cases zone-check-cases early-zone
+.PHONY: zone-cts zone-grt zone-route zone-final zone-views zone-route-image
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -84,6 +85,74 @@ zone-place: zone-floorplan
 	fi
 
 # ----------------------------------------------------------------------------
+# Clock tree, routing and views
+# ----------------------------------------------------------------------------
+# ORFS's tree step reads 3_place.odb, which is the placement before its
+# optional repair, so the repaired database takes its place first. The
+# stock steps are called by their do- targets, which ignore file dates.
+ZONE_CTS_INPUTS   := flow/pwb_zone/config.mk flow/pwb_zone/cts_pre.tcl flow/pwb_zone/cts_post.tcl \
+                     flow/pwb_zone/mouth_buffers.tcl constraints/pwb_zone/flow.sdc
+ZONE_GRT_INPUTS   := flow/pwb_zone/config.mk flow/pwb_zone/fastroute.tcl flow/pwb_zone/route_layers.tcl \
+                     flow/pwb_zone/antennas.tcl
+ZONE_ROUTE_INPUTS := flow/pwb_zone/config.mk
+ZONE_FINAL_INPUTS := flow/pwb_zone/config.mk
+ZONE_VIEW_INPUTS  := flow/pwb_zone/config.mk constraints/pwb_zone/flow.sdc
+ZONE_VIEWS_DIR    := $(ZONE_WORK)/views
+ZONE_ROUTE_THREADS := 8
+
+# zone_stage NAME INPUTS PREVIOUS RESULT COMMANDS
+define zone_stage
+	@hash=$$($(call zone_hash,$(2),$(ZONE_STAMPS)/$(3))); \
+	if [ "$$hash" = "$$(cat $(ZONE_STAMPS)/$(1) 2>/dev/null)" ] && [ -f $(4) ]; then \
+	  echo "zone-$(1): inputs unchanged"; \
+	else \
+	  rm -f $(ZONE_STAMPS)/$(1); \
+	  ( $(5) ) && echo "$$hash" > $(ZONE_STAMPS)/$(1); \
+	fi
+endef
+
+zone-cts: zone-place
+	$(call zone_stage,cts,$(ZONE_CTS_INPUTS),place,$(ZONE_RESULTS)/4_cts.odb, \
+	  rm -f $(ZONE_STAMPS)/grt $(ZONE_STAMPS)/route $(ZONE_STAMPS)/final $(ZONE_STAMPS)/views && \
+	  cp $(ZONE_PLACED_ODB) $(ZONE_RESULTS)/3_place.odb && \
+	  $(ZONE_LOCK) $(ZONE_ORFS) clean_cts && $(ZONE_LOCK) $(ZONE_ORFS) do-cts)
+
+zone-grt: zone-cts
+	$(call zone_stage,grt,$(ZONE_GRT_INPUTS),cts,$(ZONE_RESULTS)/5_1_grt.odb, \
+	  rm -f $(ZONE_STAMPS)/route $(ZONE_STAMPS)/final $(ZONE_STAMPS)/views && \
+	  $(ZONE_LOCK) $(ZONE_ORFS) do-5_1_grt)
+
+zone-route: zone-grt
+	$(call zone_stage,route,$(ZONE_ROUTE_INPUTS),grt,$(ZONE_RESULTS)/5_route.odb, \
+	  rm -f $(ZONE_STAMPS)/final $(ZONE_STAMPS)/views && \
+	  $(ZONE_LOCK) $(ZONE_ORFS) NUM_CORES=$(ZONE_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+zone-final: zone-route
+	$(call zone_stage,final,$(ZONE_FINAL_INPUTS),route,$(ZONE_RESULTS)/6_final.gds, \
+	  rm -f $(ZONE_STAMPS)/views && \
+	  $(ZONE_LOCK) $(ZONE_ORFS) do-finish && $(ZONE_LOCK) $(ZONE_ORFS) do-gds)
+
+# One corner a session: with several loaded, the fast view takes the slow
+# clock-to-output and hides hold misses at the top. set_driving_cell is
+# dropped, since write_timing_model adds that cell's delay to every arc.
+ZONE_VIEW_ORFS = $(ZONE_ORFS) RESULTS_DIR=$(abspath $(ZONE_VIEWS_DIR)) \
+                 LOG_DIR=$(abspath $(ZONE_VIEWS_DIR))/logs REPORTS_DIR=$(abspath $(ZONE_VIEWS_DIR))/reports
+
+zone-views: zone-final
+	$(call zone_stage,views,$(ZONE_VIEW_INPUTS),final,$(ZONE_VIEWS_DIR)/pwb_zone_typ.lib, \
+	  mkdir -p $(ZONE_VIEWS_DIR) && \
+	  cp $(ZONE_RESULTS)/6_final.odb $(ZONE_RESULTS)/6_final.spef $(ZONE_VIEWS_DIR)/ && \
+	  sed -e '/set_driving_cell/d' $(ZONE_RESULTS)/6_final.sdc > $(ZONE_VIEWS_DIR)/6_final.sdc && \
+	  for corner in slow fast typ; do \
+	    $(ZONE_LOCK) $(ZONE_VIEW_ORFS) CORNERS=$$corner do-generate_abstract && \
+	    mv $(ZONE_VIEWS_DIR)/logs/generate_abstract.log $(ZONE_VIEWS_DIR)/logs/generate_abstract_$$corner.log || exit 1; \
+	  done)
+
+zone-route-image: zone-final
+	@mkdir -p $(ZONE_WORK)/images
+	$(PYTHON_EXE) flow/pwb_zone/layout_image.py $(ZONE_RESULTS)/6_final.def $(ZONE_WORK)/images/pwb_zone_route.png
+
+# ----------------------------------------------------------------------------
 # Reports and checks on the placed partition
 # ----------------------------------------------------------------------------
 zone-report: zone-place
@@ -123,6 +192,20 @@ check-floorplan-cases: zone-place
 	  echo "FAIL check_floorplan accepted $(ZONE_CASES)/zone_pin_north.tcl"; exit 1; fi
 	@grep -q "^FAIL .*zone_awvalid off the south edge" $(ZONE_WORK)/cases/zone_pin_north.log
 	@echo "PASS check_floorplan rejects zone_pin_north.tcl"
+	@ZONE_SOURCE=$(ZONE_PLACED_ODB) ZONE_PLACED=$(ZONE_WORK)/cases/drain_pin_over_column.odb \
+	  openroad -no_init -exit $(ZONE_CASES)/drain_pin_over_column.tcl > $(ZONE_WORK)/cases/drain_pin_over_column_make.log 2>&1
+	@if ZONE_RESULTS=$(ZONE_RESULTS) ZONE_PLACED=$(ZONE_WORK)/cases/drain_pin_over_column.odb \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > $(ZONE_WORK)/cases/drain_pin_over_column.log 2>&1; then \
+	  echo "FAIL check_floorplan accepted $(ZONE_CASES)/drain_pin_over_column.tcl"; exit 1; fi
+	@grep -q "^FAIL .*drn_valid over the macro column" $(ZONE_WORK)/cases/drain_pin_over_column.log
+	@echo "PASS check_floorplan rejects drain_pin_over_column.tcl"
+	@ZONE_SOURCE=$(ZONE_PLACED_ODB) ZONE_PLACED=$(ZONE_WORK)/cases/column_off_north.odb \
+	  openroad -no_init -exit $(ZONE_CASES)/column_off_north.tcl > $(ZONE_WORK)/cases/column_off_north_make.log 2>&1
+	@if ZONE_RESULTS=$(ZONE_RESULTS) ZONE_PLACED=$(ZONE_WORK)/cases/column_off_north.odb \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > $(ZONE_WORK)/cases/column_off_north.log 2>&1; then \
+	  echo "FAIL check_floorplan accepted $(ZONE_CASES)/column_off_north.tcl"; exit 1; fi
+	@grep -q "^FAIL u_odd_high within a row of the north core edge" $(ZONE_WORK)/cases/column_off_north.log
+	@echo "PASS check_floorplan rejects column_off_north.tcl"
 
 early-zone: zone-place
 	signoff run signoff/pwb_zone.toml --early $(ZONE_PLACED_ODB) --out $(BUILD)/signoff/early-zone

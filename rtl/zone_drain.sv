@@ -374,7 +374,10 @@ module zone_drain #(
     logic  entry_load;
     beat_t entry_q;
 
-    assign entry_load = fifo_push & (fifo_write_pointer == 2'(k));
+    // The entry is written whenever a beat is captured, bypass or not, so
+    // that drn_ready stays off the gate enables. A bypassed beat leaves the
+    // pointers alone, and the entry it wrote is free.
+    assign entry_load = capture_token.valid & (fifo_write_pointer == 2'(k));
 
     pwb_clock_gate u_entry_gate (
       .clk         (clk),

@@ -19,6 +19,7 @@ set max_layer Metal5
 set supply_layer TopMetal1
 set min_keepout 10.0
 set spine_edge 210.0
+set row_height 3.78
 
 set failures 0
 proc judge {condition message} {
@@ -88,13 +89,20 @@ foreach inst [$block getInsts] {
 judge {[lsort [dict keys $macros]] eq {u_even_high u_even_low u_mask u_odd_high u_odd_low}} \
   "five SRAM macros: [lsort [dict keys $macros]]"
 
-set expected {u_even_low MX u_even_high R0 u_odd_low MX u_odd_high R0 u_mask MX}
+set expected {u_even_low MX u_even_high R0 u_odd_low MX u_odd_high R0 u_mask R0}
 dict for {name orientation} $expected {
   if {![dict exists $macros $name]} continue
   set inst [dict get $macros $name]
   judge {[$inst getOrient] eq $orientation} "$name orientation [$inst getOrient] (expected $orientation)"
   judge {[microns [expr {[$core xMax] - [[$inst getBBox] xMax]}]] < 0.5} \
     "$name flush with the east core edge"
+}
+
+# The column fills the northeast corner, so its top macro meets the north
+# core edge within one row.
+if {[dict exists $macros u_odd_high]} {
+  set gap [microns [expr {[$core yMax] - [[[dict get $macros u_odd_high] getBBox] yMax]}]]
+  judge {$gap >= 0 && $gap < $row_height} [format "u_odd_high within a row of the north core edge (%.2f um)" $gap]
 }
 
 foreach {lower upper} {u_even_low u_even_high u_odd_low u_odd_high} {
@@ -106,14 +114,15 @@ foreach {lower upper} {u_even_low u_even_high u_odd_low u_odd_high} {
 }
 
 # Every macro sits in a full keep-out that reaches past its north, south
-# and west edges.
+# and west edges, or up to the core edge where the macro is closer to it.
 dict for {name inst} $macros {
   set box [$inst getBBox]
   set covered 0
   foreach blockage [$block getBlockages] {
     if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
     set area [$blockage getBBox]
-    set margin [expr {min([$box xMin] - [$area xMin], [$box yMin] - [$area yMin], [$area yMax] - [$box yMax])}]
+    set north [expr {[$area yMax] >= [$core yMax] ? $dbu * $min_keepout : [$area yMax] - [$box yMax]}]
+    set margin [expr {min([$box xMin] - [$area xMin], [$box yMin] - [$area yMin], $north)}]
     if {[$area xMax] >= [$box xMax] - 1 && [microns $margin] >= $min_keepout} { set covered 1 }
   }
   judge $covered "$name has a keep-out of at least $min_keepout um"
@@ -122,6 +131,11 @@ dict for {name inst} $macros {
 # ----------------------------------------------------------------------------
 # Pin sides
 # ----------------------------------------------------------------------------
+# North pins stand west of the column, since nothing lies north of it.
+set column_x [$die xMax]
+dict for {name inst} $macros {
+  set column_x [expr {min($column_x, [[$inst getBBox] xMin])}]
+}
 set max_level [[[[ord::get_db] getTech] findLayer $max_layer] getRoutingLevel]
 set wrong {}
 set pin_count 0
@@ -145,6 +159,7 @@ foreach bterm [$block getBTerms] {
     if {[$box yMin] != [$die yMin]} { lappend wrong "$name off the south edge" }
   } else {
     if {[$box yMax] != [$die yMax]} { lappend wrong "$name off the north edge" }
+    if {[$box xMax] > $column_x} { lappend wrong "$name over the macro column" }
     if {$name in {clk_core rst_core_n} && [microns [$box xMax]] > $spine_edge} {
       lappend wrong "$name not above the spine"
     }

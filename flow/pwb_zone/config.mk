@@ -44,14 +44,13 @@ export REMOVE_ABC_BUFFERS = 1
 # Core from synthesis, cells and macros over the core. The first placement
 # put 20,271 cells of 467,845 um2 after scan replacement and ABC buffer
 # removal, and the macros take 442,587 um2 (4 x 702.83 x 136.97 +
-# 419.95 x 136.97). The height of 1,621.62 um (429 rows of 3.78) holds the
-# column, the band and the north band.
-# Every net that crosses a macro row must pass the spine, because the macros
-# block Metal2 and Metal4 and leave few Metal4 tracks free over them. About
-# 1,000 nets cross the lowest row, so the width is 1,132.32 um (2,359 sites
-# of 0.48), which gives the 702.83 um column, its 40 um keep-out and a spine
-# of 389 um. Cells and macros at the floorplan (947,115 um2 with taps and
-# scan flops) then take 51.6% of the core.
+# 419.95 x 136.97). The column fills the northeast corner, and the height
+# of 1,621.62 um (429 rows of 3.78) leaves a band of about 650 um under it.
+# No wire crosses a macro, because the macros block Metal1 to Metal4, so
+# every wire that leaves a channel runs west through the spine. The width of
+# 1,132.32 um (2,359 sites of 0.48) gives the 702.83 um column, its 40 um
+# keep-out and a spine of 389 um. Cells and macros at the floorplan (947,115
+# um2 with taps and scan flops) then take 51.6% of the core.
 # The die adds 2.88 um (6 sites) and 3.78 um (one row) on each side.
 export DIE_AREA  = 0 0 1138.08 1629.18
 export CORE_AREA = 2.88 3.78 1135.20 1625.40
@@ -75,12 +74,31 @@ export MIN_ROUTING_LAYER            = Metal2
 export MAX_ROUTING_LAYER            = Metal5
 
 # ----------------------------------------------------------------------------
-# Clock tree and routing
+# Clock tree
 # ----------------------------------------------------------------------------
-# The kit's fanout limit of 8 binds the tree as well.
-export CTS_CLUSTER_SIZE     = 8
-export CTS_BUF_DISTANCE     = 100
-export HOLD_SLACK_MARGIN    = 0.05
-export PRE_GLOBAL_ROUTE_TCL = $(ZONE_FLOW)/route_layers.tcl
+# The kit's fanout limit of 8 binds the tree as well. Port budgets follow
+# the built tree, so timing is repaired in POST_CTS_TCL after the SDC is
+# read again, and the stock repair of the stage is skipped.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export PRE_CTS_TCL            = $(ZONE_FLOW)/cts_pre.tcl
+export POST_CTS_TCL           = $(ZONE_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export ZONE_FLOW_SDC          = $(PWB_ROOT)/constraints/pwb_zone/flow.sdc
+export HOLD_SLACK_MARGIN      = 0.05
+# Repair would remove the mouth buffers of mouth_buffers.tcl, whose detour
+# the placement estimate does not see.
+export SKIP_BUFFER_REMOVAL    = 1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL  = $(ZONE_FLOW)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ZONE_FLOW)/antennas.tcl
+
+# Filler only, placed after detailed routing. Placed before it, the filler
+# left the router's antenna repair no room for its diodes (DPL-0036).
+# Decap cells break Metal1 spacing once the wires are in.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 export SKIP_REPORT_METRICS = 1

@@ -1,9 +1,7 @@
 # ============================================================================
 # macros.tcl : SRAM column, orientations and keep-outs
 # ============================================================================
-# Every signal pin of these macros lies on the south edge in R0. Each bank's
-# macros face each other across one channel (lower MX, upper R0), and the
-# mask faces its own channel to the north.
+# Every signal pin of these macros lies on the south edge in R0.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -17,25 +15,25 @@ set site_width 0.48
 set row_height 3.78
 
 # ----------------------------------------------------------------------------
-# Column plan, south to north (um)
+# Column plan, north to south (um)
 # ----------------------------------------------------------------------------
-# The back-to-back gaps are all keep-out, and vertical wires cannot leave them
-# past the macros, so each is cut to its two 10 um keep-outs. The 40 um saved
-# goes to the logic band, which cuts the nets that cross the lowest macro row.
-set logic_band  440.0
-set band_gap     40.0
-set channel     120.0
-set back_gap     20.0
-set pin_keepout  10.0
-set back_keepout 10.0
-set west_keepout 40.0
+# The column fills the northeast corner, so logic lies only south and west
+# of it. Each bank's macros face each other across one channel (lower MX,
+# upper R0), and the mask at the foot of the column faces the band (R0).
+# The back-to-back gaps are all keep-out, because vertical wires cannot
+# leave them past the macros.
+set channel      120.0
+set back_gap      20.0
+set pin_keepout   10.0
+set back_keepout  10.0
+set west_keepout  40.0
 
 set column {
-  u_even_low  MX  channel
-  u_even_high R0  back
-  u_odd_low   MX  channel
-  u_odd_high  R0  back
-  u_mask      MX  top
+  u_odd_high  R0  channel
+  u_odd_low   MX  back
+  u_even_high R0  channel
+  u_even_low  MX  back
+  u_mask      R0  none
 }
 
 proc snap {value origin pitch} {
@@ -45,9 +43,11 @@ proc snap {value origin pitch} {
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set y [expr {$core_y0 + $logic_band + $band_gap}]
+# Each macro's top edge is the bottom of the one above less the gap, and its
+# origin is moved down to the next row.
+set top $core_y1
 set placed {}
-foreach {wrapper orientation above} $column {
+foreach {wrapper orientation below} $column {
   set matches {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [string match "${wrapper}.u_macro" [$inst getName]]} {
@@ -63,14 +63,15 @@ foreach {wrapper orientation above} $column {
   set height [expr {[$master getHeight] / double($dbu)}]
 
   set x [snap [expr {$core_x1 - $width}] $core_x0 $site_width]
-  set y [expr {$core_y0 + ceil(($y - $core_y0) / $row_height - 1e-6) * $row_height}]
+  set y [snap [expr {$top - $height}] $core_y0 $row_height]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   lappend placed $inst
   puts [format "Macro %-22s %s at (%.2f, %.2f)" [$inst getName] $orientation $x $y]
 
   # Keep-outs: a narrow strip on the pin and back edges and the full gap
-  # towards the spine. The east edge is the core's.
+  # towards the spine. The east edge is the core's, and the top macro's
+  # keep-out runs up to the north edge.
   if {$orientation eq "MX"} {
     set south $back_keepout
     set north $pin_keepout
@@ -79,16 +80,28 @@ foreach {wrapper orientation above} $column {
     set north $back_keepout
   }
   set box [list [expr {$x - $west_keepout}] [expr {$y - $south}] \
-                [expr {min($x + $width, $core_x1)}] [expr {$y + $height + $north}]]
+                [expr {min($x + $width, $core_x1)}] [expr {min($y + $height + $north, $core_y1)}]]
   set blockage [odb::dbBlockage_create $block {*}[lmap value $box { expr {round($value * $dbu)} }]]
   $blockage setMaxDensity 0.0
 
-  switch $above {
-    channel { set y [expr {$y + $height + $channel}] }
-    back    { set y [expr {$y + $height + $back_gap}] }
-    top     { set y [expr {$y + $height}] }
+  switch $below {
+    channel { set top [expr {$y - $channel}] }
+    back    { set top [expr {$y - $back_gap}] }
+    none    { set top $y }
   }
 }
+
+# ----------------------------------------------------------------------------
+# Pocket beside the mask
+# ----------------------------------------------------------------------------
+# The mask is narrower than the banks, so the lowest bank overhangs a pocket
+# west of it. Cells there sit under a macro row and wire to the band and the
+# channels straight across it, so the pocket is blocked up to the bank.
+set mask_box [[lindex $placed end] getBBox]
+set bank_box [[lindex $placed end-1] getBBox]
+set pocket [odb::dbBlockage_create $block \
+  [expr {[$bank_box xMin] - round($west_keepout * $dbu)}] [$mask_box yMin] [$mask_box xMin] [$bank_box yMin]]
+$pocket setMaxDensity 0.0
 
 # ----------------------------------------------------------------------------
 # Legality
