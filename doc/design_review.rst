@@ -4,7 +4,9 @@ Tamega-PWB design review
 
 Findings R1 to R13 were raised on the plan before design work, by working
 concrete cases through it, and each was fixed in the plan. R14 to R18 were
-found later, during the design, and are recorded in the same way. A finding
+found later, during the design, and are recorded in the same way. R19 to R24
+come from a second reading of the plan, each checked by a directed case on
+the design as it stood, and R25 from that testbench work. A finding
 is covered when the testbench runs and model runs named for it pass on the
 present RTL (the testbench through the sign-off bench check, the models
 through ``make model``), and open otherwise.
@@ -240,3 +242,83 @@ one.
      - pwb_zone global-route overflow by layer, then detailed routing
      - open, because overflow remains over the macros and the partition has
        not been routed
+   * - R19
+     - One port and ID: a write allocates a line, AR1 takes the epoch and
+       moves it on, and AR2 follows with no write between, so under the
+       plan's rule it shares the next epoch. A stream of writes of that ID
+       then keeps that epoch busy, and AR2 waits for the stream instead of
+       the first write.
+     - serious
+     - None beyond R14. AR2's wait mask holds only the epochs busy at its
+       arrival, leaving out the current one, so it waits only for the first
+       write.
+     - ``barrier`` (reads before a stream, eight B delays swept)
+     - covered
+   * - R20
+     - A write to line X one cycle behind an AR of X's ID hits X in the match
+       stage while the AR closes it, and X drains without the write. In the
+       other order of events, a free line's old tag matches in the cycle
+       that the line is reallocated to another address.
+     - serious
+     - None beyond R15. The match stage treats a line closed in that cycle as
+       closed, and a tag matches only a line that is open.
+     - ``same_line`` (the write one cycle before to three after the AR, and
+       a freed line retaken under a write to its old tag)
+     - covered
+   * - R21
+     - The top accepts an MBIST start on an idle status that is some cycles
+       old, while zone ports stay ready. A write accepted then gets OKAY and
+       is lost when the test clears the lines.
+     - serious
+     - None needed. The core first closes every zone port and samples the
+       idle status 13 cycles later, then starts or refuses the run.
+     - ``mbist`` (writes every cycle on all ports, and one write swept over
+       eight timings of the start)
+     - covered
+   * - R22
+     - ``rst_cfg_n`` alone clears the AXI4-Lite registers asynchronously, and
+       their outputs (enable, age limit, flush, MBIST run) change between
+       ``clk_core`` edges at flops that are not in reset. Partitions can
+       disagree on an MBIST abort.
+     - serious
+     - Both edges of ``rst_cfg_n`` are synchronized on ``clk_core``. The
+       core copies of the controls are forced to their reset values at one
+       ``clk_core`` edge, and the registers are cleared after that edge, so
+       every partition sees the same abort in the same cycle.
+     - ``reset_cfg`` and ``mbist`` at the ports, and the crossing probe of
+       ``make probes``, which fails on the earlier RTL
+     - covered
+   * - R23
+     - A core reset alone would clear a divider on ``rst_core_n``, cut a
+       ``clk_cfg`` pulse short and stop the AXI4-Lite clock.
+     - serious
+     - None needed. The divider and ``clk_cfg_phase`` are reset only from
+       ``rst_cfg_n`` through their own synchronizer.
+     - ``reset_core`` (``rst_core_n`` 0.3 ns after a ``clk_cfg`` edge during
+       a register write) and the pulse-width probe of ``make probes``
+     - covered
+   * - R24
+     - Scan capture is timed in no mode. With ``test_mode`` high the mux
+       bypasses the divider, so ``clk_cfg`` leaves move earlier by its
+       clock-to-output delay, and a capture launch from a ``clk_cfg`` register
+       can break hold at a ``clk_core`` flop repaired in ``func``.
+     - serious
+     - A fourth mode, ``capture`` (``test_mode`` 1, ``scan_en`` 0, both
+       clocks at the shift period), is constrained at both levels, repaired
+       by the flow and signed off.
+     - sign-off timing in ``capture`` at both levels and corners
+     - open, because the first top route misses hold by 0.11 ns at the fast
+       corner and the test-mode reset bound, and the partition has not been
+       signed off in this mode
+   * - R25
+     - ``clk_cfg`` is a register output, so in zero-delay simulation the
+       ``clk_cfg`` flops sample ``clk_core`` registers after those have
+       taken their new values, one ``clk_core`` cycle earlier than timed
+       hardware, where hold is met. RTL and zero-delay gate simulation both
+       show the earlier behaviour.
+     - moderate
+     - Open. The values that cross from ``clk_core`` to ``clk_cfg`` should
+       change only on ``clk_core`` edges where ``clk_cfg`` does not rise, so
+       that both views agree.
+     - none yet
+     - open

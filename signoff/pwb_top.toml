@@ -47,3 +47,43 @@ sdc  = ["constraints/pwb_top/shift.sdc"]
 [[mode]]
 name = "mbist"
 sdc  = ["constraints/pwb_top/mbist.sdc"]
+
+# Capture: test_mode high and scan_en low. The test mux then bypasses the
+# divider, so clk_cfg leaves move earlier by its clock-to-output delay, and
+# hold from clk_cfg registers into clk_core flops is closed here as well.
+[[mode]]
+name = "capture"
+sdc  = ["constraints/pwb_top/capture.sdc"]
+
+# Capture runs at the shift period, on one clock through the test mux.
+[[timing.clock]]
+name           = "*"
+modes          = ["capture"]
+period_ns      = 50.0
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.port]]
+name      = "*"
+modes     = ["capture"]
+input_ns  = [0.1, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Inserted scan
+# ----------------------------------------------------------------------------
+# Scan flops replace the RTL's flops at the floorplan. The 16 chains run
+# through the partitions' chains and are stitched after global placement,
+# with a lockup latch where a chain leaves a partition and where it passes
+# from the clk_cfg branch to clk_core.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "the top chains are stitched by the flow after placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches, transparent while the clock is low"

@@ -41,6 +41,28 @@ sdc  = ["constraints/pwb_zone/shift.sdc"]
 name = "mbist"
 sdc  = ["constraints/pwb_zone/mbist.sdc"]
 
+# Capture: test_mode high and scan_en low. The test mux then bypasses the
+# divider, so clk_cfg leaves move earlier by its clock-to-output delay, and
+# hold from clk_cfg registers into clk_core flops is closed here as well.
+[[mode]]
+name = "capture"
+sdc  = ["constraints/pwb_zone/capture.sdc"]
+
+# Capture runs at the shift period, on one clock through the test mux.
+[[timing.clock]]
+name           = "*"
+modes          = ["capture"]
+period_ns      = 50.0
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.port]]
+name      = "*"
+modes     = ["capture"]
+input_ns  = [0.1, 12.0]
+output_ns = [0.0, 12.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------

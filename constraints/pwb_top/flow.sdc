@@ -89,12 +89,14 @@ set_case_analysis 0 [get_ports test_mode]
 # functional mode holds it at 0, so the 2.9 ns sideband budget does not
 # apply to it or to scan_in, which only a shift uses. The tester changes both
 # once per 50 ns shift cycle, so they take the shift budget of 10 ns and
-# seven core cycles (49.99 ns) for setup.
+# seven core cycles (49.99 ns) for setup. The cycles are counted on the
+# launching clk_core (-start), also where a clk_cfg flop captures, which
+# would otherwise count seven of its own 14.284 ns cycles.
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core_clock -max 10.0 $scan_inputs
 set_input_delay {*}$core_clock -min 0.1  $scan_inputs
-set_multicycle_path -setup 7 -from $scan_inputs
-set_multicycle_path -hold  6 -from $scan_inputs
+set_multicycle_path -setup -start 7 -from $scan_inputs
+set_multicycle_path -hold  -start 6 -from $scan_inputs
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets

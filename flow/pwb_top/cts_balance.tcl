@@ -1,0 +1,122 @@
+# ============================================================================
+# cts_balance.tcl : clock arrival and delay padding procedures
+# ============================================================================
+
+# Latency of the partition's own tree, from the clock_tree_path arcs of its
+# timing view. A view written before the partition's tree has a min of 0,
+# and its data arcs then count from the pin with an ideal clock, so the
+# latency to balance against is 0. Otherwise it is the mean of min and max.
+proc zone_clock_latency {liberty} {
+  set file [open $liberty]
+  set text [read $file]
+  close $file
+  foreach side {min max} {
+    set pattern [format {timing_type\s*:\s*%s_clock_tree_path\s*;\s*cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*"([0-9.eE+-]+)"} $side]
+    if {![regexp $pattern $text -> value]} {
+      error "no ${side}_clock_tree_path arc in $liberty"
+    }
+    set latency($side) $value
+  }
+  if {$latency(min) == 0.0} { return 0.0 }
+  return [expr {($latency(min) + $latency(max)) / 2.0}]
+}
+
+# Clock pins below a net, through buffers and delay cells
+proc tree_sinks {net} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} { lappend queue $output }
+      } else {
+        lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Latest rising arrival in ns, the slow corner's
+proc clock_arrival {pin_name} {
+  set value [get_property [get_pins $pin_name] arrival_max_rise]
+  return [expr {[sta::time_ui_sta $value] * 1e9}]
+}
+
+proc mean_arrival {pin_names} {
+  set sum 0.0
+  foreach pin $pin_names { set sum [expr {$sum + [clock_arrival $pin]}] }
+  return [expr {$sum / max(1, [llength $pin_names])}]
+}
+
+# Puts delay cells in front of a tap driver. The estimates are the slow
+# corner's delays at a light load, rounded up, so that the taps approach
+# their target from below over a few rounds.
+set ::clock_delay_cells {
+  sg13g2_dlygate4sd3_1 0.70
+  sg13g2_dlygate4sd1_1 0.30
+  sg13g2_buf_2         0.12
+  sg13g2_buf_1         0.08
+}
+set ::clock_delay_count 0
+
+proc pad_clock_tap {driver deficit} {
+  if {$deficit < 0.05} { return 0 }
+  set block [$driver getBlock]
+  foreach {master_name estimate} $::clock_delay_cells {
+    if {$deficit >= $estimate} break
+  }
+  set count [expr {max(1, min(6, int($deficit / $estimate)))}]
+  set master [[ord::get_db] findMaster $master_name]
+  lassign [$driver getLocation] x y
+  set input [$driver findITerm A]
+  for {set i 0} {$i < $count} {incr i} {
+    set upstream [$input getNet]
+    set name "clock_delay_[incr ::clock_delay_count]"
+    while {[$block findInst $name] ne "NULL"} { set name "clock_delay_[incr ::clock_delay_count]" }
+    set cell [odb::dbInst_create $block $master $name]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    $input disconnect
+    [$cell findITerm A] connect $upstream
+    [$cell findITerm X] connect $net
+    $input connect $net
+  }
+  return 1
+}
+
+# Arrival at the top's registers and the partitions' registers, slow corner
+proc report_clock_balance {} {
+  set block [ord::get_db_block]
+  set zone_latency [zone_clock_latency $::env(TOP_ZONE_SLOW_LIB)]
+  set nets [list [[[$block findInst u_clocks.u_cfg_clock_mux.u_cell] findITerm X] getNet]]
+  foreach inst [$block getInsts] {
+    if {[string match clock_tap_* [$inst getName]] && [$inst getName] ne "clock_tap_divider"} {
+      lappend nets [[$inst findITerm X] getNet]
+    }
+  }
+  set values {}
+  foreach net $nets {
+    foreach pin [tree_sinks $net] {
+      if {[string match u_zone*/clk_core $pin]} {
+        lappend values [expr {[clock_arrival $pin] + $zone_latency}]
+      } elseif {![string match u_clocks.u_cfg_clock_mux* $pin]} {
+        lappend values [clock_arrival $pin]
+      }
+    }
+  }
+  set values [lsort -real $values]
+  set sum 0.0
+  foreach value $values { set sum [expr {$sum + $value}] }
+  utl::report [format "Clock insertion, slow, %d sinks: min %.3f mean %.3f max %.3f ns, spread %.3f ns" \
+    [llength $values] [lindex $values 0] [expr {$sum / max(1, [llength $values])}] [lindex $values end] \
+    [expr {[lindex $values end] - [lindex $values 0]}]]
+}

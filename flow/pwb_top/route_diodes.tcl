@@ -1,0 +1,56 @@
+# ============================================================================
+# route_diodes.tcl : antenna diodes at the partition boundary
+# ============================================================================
+# The partition's abstract carries no antenna values, so nets that cross its
+# edge can break the rule in the GDS while check_antennas passes. A diode is
+# placed beside each partition input and beside each gate that a partition
+# output drives, before global routing.
+
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set diode  [[ord::get_db] findMaster sg13g2_antennanp]
+set count  0
+
+proc place_diode {block master name net x y} {
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+}
+
+foreach zone [$block getInsts] {
+  if {![[$zone getMaster] isBlock]} continue
+  set zone_box [$zone getBBox]
+  foreach iterm [$zone getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+
+    # inputs: beside the pin, outside the partition
+    if {[$iterm isInputSignal]} {
+      set y [expr {[$box yMin] > ([$zone_box yMin] + [$zone_box yMax]) / 2 ? [$zone_box yMax] + 1 * $dbu : [$zone_box yMin] - 5 * $dbu}]
+      place_diode $block $diode "antenna_[$zone getName]_[incr count]" $net $x $y
+      continue
+    }
+
+    # outputs: beside every gate that the pin drives
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+      lassign [[$load getInst] getLocation] x y
+      place_diode $block $diode "antenna_[$zone getName]_[incr count]" $net $x $y
+    }
+  }
+}
+utl::report "Antenna diodes at partition pins: $count"
+
+global_connect
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+
+# Layer adjustments are kept in the database from the floorplan, so the
+# route stage's own are applied here.
+source [file join [file dirname [info script]] route_layers.tcl]

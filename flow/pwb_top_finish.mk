@@ -1,0 +1,203 @@
+# ============================================================================
+# pwb_top_finish.mk : top scan, clock tree, routing and views
+# ============================================================================
+
+FINISH_BUILD    ?= $(BUILD)/top-finish/flow-top
+FINISH_RESULTS   = $(FINISH_BUILD)/results/ihp-sg13g2/pwb_top/base
+FINISH_LOGS      = $(FINISH_BUILD)/logs/ihp-sg13g2/pwb_top/base
+FINISH_REPORTS   = $(FINISH_BUILD)/reports/ihp-sg13g2/pwb_top/base
+FINISH_STAMPS    = $(FINISH_BUILD)/stamps
+FINISH_HOOKS     = $(CURDIR)/flow/pwb_top
+
+# The placed top comes from the placement flow's work folder.
+FINISH_SOURCE   ?= $(TOP_BUILD)
+FINISH_SOURCE_RESULTS = $(FINISH_SOURCE)/results/ihp-sg13g2/pwb_top/base
+FINISH_VIEWS    ?= $(ZONE_VIEWS)
+
+# The partition's layout and netlist, once it is routed
+FINISH_ZONE_RESULTS ?= $(ZONE_RESULTS)
+FINISH_ZONE_GDS     ?= $(FINISH_ZONE_RESULTS)/6_final.gds
+
+FINISH_FLOW_SDC    = $(CURDIR)/constraints/pwb_top/flow.sdc
+FINISH_CAPTURE_SDC = $(CURDIR)/constraints/pwb_top/capture.sdc
+FINISH_MODES       = func shift mbist capture
+
+# Partition chain lengths, as its stitch reported them
+FINISH_ZONE_CHAINS ?= $(shell grep -h '^Scan chain [0-3]:' $(ZONE_BUILD)/logs/ihp-sg13g2/pwb_zone/base/3_3_place_gp.log 2>/dev/null \
+                        | sort -u | sed -e 's/^Scan chain [0-3]: \([0-9]*\) .*/\1/' | head -4 | tr '\n' ' ')
+
+# ----------------------------------------------------------------------------
+# Stage settings
+# ----------------------------------------------------------------------------
+# Every setting of the later stages is passed here, so that the placement
+# configuration stays as it is.
+FINISH_CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+                  -distance_between_buffers 100 -repair_clock_nets -apply_ndr none
+
+FINISH_VARS = \
+  TOP_HOOKS_DIR=$(FINISH_HOOKS) \
+  TOP_FLOW_SDC=$(FINISH_FLOW_SDC) \
+  TOP_ZONE_SLOW_LIB=$(abspath $(FINISH_VIEWS))/pwb_zone_slow.lib \
+  HOLD_SLACK_MARGIN=0.05 \
+  SETUP_SLACK_MARGIN=0.0 \
+  TNS_END_PERCENT=10 \
+  SLEW_MARGIN=20 \
+  CAP_MARGIN=20 \
+  SKIP_REPORT_METRICS=1
+
+FINISH_SCAN_VARS = \
+  TOP_ZONE_CHAIN_LENGTHS="$(FINISH_ZONE_CHAINS)"
+
+FINISH_CTS_VARS = \
+  PRE_CTS_TCL=$(FINISH_HOOKS)/cts_trunk.tcl \
+  POST_CTS_TCL=$(FINISH_HOOKS)/cts_repair.tcl \
+  SKIP_CTS_REPAIR_TIMING=1 \
+  CTS_ARGS="$(FINISH_CTS_ARGS)"
+
+FINISH_ROUTE_VARS = \
+  PRE_GLOBAL_ROUTE_TCL=$(FINISH_HOOKS)/route_diodes.tcl \
+  MAX_REPAIR_ANTENNAS_ITER_GRT=5 \
+  PRE_DETAIL_ROUTE_TCL=$(FINISH_HOOKS)/route_fill.tcl \
+  MAX_REPAIR_ANTENNAS_ITER_DRT=3 \
+  TOP_FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
+  FILL_CELLS=
+
+FINISH_FINAL_VARS = \
+  FILL_CELLS= \
+  $(if $(wildcard $(FINISH_ZONE_GDS)),ADDITIONAL_GDS="$(abspath $(FINISH_ZONE_GDS))") \
+  GDS_ALLOW_EMPTY="$(FINISH_GDS_ALLOW_EMPTY)"
+
+# Without the partition's routed layout the top GDS holds an empty pwb_zone
+# cell, and is for inspection only.
+FINISH_GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$(if $(wildcard $(FINISH_ZONE_GDS)),,|pwb_zone)
+
+FINISH_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
+                WORK_HOME=$(abspath $(FINISH_BUILD)) TOP_BUILD=$(abspath $(FINISH_BUILD)) \
+                TOP_RTL="$(abspath $(TOP_RTL))" TOP_SDC=$(FINISH_FLOW_SDC) \
+                ZONE_VIEWS=$(abspath $(FINISH_VIEWS)) $(FINISH_VARS)
+
+# Detailed routing runs on 8 threads, the other stages on 4.
+FINISH_ORFS_SCAN  = $(FINISH_ORFS) NUM_CORES=4 $(FINISH_SCAN_VARS)
+FINISH_ORFS_CTS   = $(FINISH_ORFS) NUM_CORES=4 $(FINISH_CTS_VARS)
+FINISH_ORFS_GRT   = $(FINISH_ORFS) NUM_CORES=4 $(FINISH_ROUTE_VARS)
+FINISH_ORFS_DRT   = $(FINISH_ORFS) NUM_CORES=8 $(FINISH_ROUTE_VARS)
+FINISH_ORFS_FINAL = $(FINISH_ORFS) NUM_CORES=4 $(FINISH_FINAL_VARS)
+
+# A stage reruns when the content of its inputs or its commands change,
+# never on dates alone. The commands are kept beside the stamp.
+# $(1) stage, $(2) input files, $(3) its result, $(4) commands
+define finish_stage
+	$(shell mkdir -p $(FINISH_STAMPS))$(file >$(FINISH_STAMPS)/$(1).commands,$(4))
+	@hash=$$( { echo "$(2)"; cat $(2) $(FINISH_STAMPS)/$(1).commands; } | sha256sum | cut -d' ' -f1 ); \
+	if [ "$$hash" = "$$(cat $(FINISH_STAMPS)/$(1) 2>/dev/null)" ] && [ -e $(3) ]; then \
+	  echo "top $(1): inputs unchanged"; \
+	else \
+	  rm -f $(FINISH_STAMPS)/$(1); \
+	  ( $(4) ) || exit 1; \
+	  echo $$hash > $(FINISH_STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: top-scan top-cts top-route top-final top-check handoff
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+top-scan:
+	$(call finish_stage,scan,$(FINISH_SOURCE_RESULTS)/3_6_place_repair_timing.odb constraints/pwb_top/flow.sdc \
+	    flow/pwb_top/scan_stitch.tcl flow/pwb_top/scan_chains.tcl $(addprefix $(FINISH_VIEWS)/,pwb_zone.lef pwb_zone_slow.lib pwb_zone_fast.lib), \
+	  $(FINISH_RESULTS)/3_place.odb, \
+	  mkdir -p $(FINISH_RESULTS) && \
+	  cp $(FINISH_SOURCE_RESULTS)/3_6_place_repair_timing.odb $(FINISH_RESULTS)/ && \
+	  cp $(FINISH_FLOW_SDC) $(FINISH_RESULTS)/3_place.sdc && \
+	  rm -f $(FINISH_RESULTS)/3_place.odb $(FINISH_RESULTS)/4_* $(FINISH_RESULTS)/5_* $(FINISH_RESULTS)/6_* && \
+	  $(FINISH_ORFS_SCAN) run RUN_SCRIPT=$(FINISH_HOOKS)/scan_chains.tcl RUN_LOG_NAME_STEM=3_7_scan)
+
+# The tree step writes 4_1_cts.odb with setup repaired, and hold repaired
+# except on clk_cfg. Hold is then repaired in func with one corner loaded at
+# a time, so that clk_cfg's latency is that corner's, and last in capture,
+# whose session matches the test mux input first.
+FINISH_HOLD = $(FINISH_ORFS_CTS) TOP_CAPTURE_SDC=$(FINISH_CAPTURE_SDC) run
+
+top-cts: top-scan
+	$(call finish_stage,cts,$(FINISH_STAMPS)/scan flow/pwb_top/cts_trunk.tcl flow/pwb_top/cts_balance.tcl \
+	    flow/pwb_top/cts_repair.tcl flow/pwb_top/cts_hold.tcl flow/pwb_top/cts_capture.tcl \
+	    constraints/pwb_top/flow.sdc constraints/pwb_top/capture.sdc, \
+	  $(FINISH_RESULTS)/4_cts.odb, \
+	  rm -f $(FINISH_RESULTS)/4_* $(FINISH_RESULTS)/5_* $(FINISH_RESULTS)/6_* && \
+	  cp $(FINISH_FLOW_SDC) $(FINISH_RESULTS)/4_flow.sdc && \
+	  cp $(FINISH_CAPTURE_SDC) $(FINISH_RESULTS)/4_capture.sdc && \
+	  $(FINISH_ORFS_CTS) do-4_1_cts && \
+	  $(FINISH_HOLD) CORNERS=fast TOP_HOLD_IN=4_1_cts.odb TOP_HOLD_OUT=4_2_hold_fast.odb TOP_HOLD_SDC=4_flow.sdc \
+	    RUN_SCRIPT=$(FINISH_HOOKS)/cts_hold.tcl RUN_LOG_NAME_STEM=4_2_hold_fast && \
+	  $(FINISH_HOLD) CORNERS=slow TOP_HOLD_IN=4_2_hold_fast.odb TOP_HOLD_OUT=4_3_hold_slow.odb TOP_HOLD_SDC=4_flow.sdc \
+	    RUN_SCRIPT=$(FINISH_HOOKS)/cts_hold.tcl RUN_LOG_NAME_STEM=4_3_hold_slow && \
+	  $(FINISH_HOLD) TOP_HOLD_IN=4_3_hold_slow.odb \
+	    RUN_SCRIPT=$(FINISH_HOOKS)/cts_capture.tcl RUN_LOG_NAME_STEM=4_4_capture)
+
+# Global routing with the boundary diodes and antenna repair, and hold
+# repaired once more in capture, then detailed routing on 8 threads with the
+# fillers placed ahead of it.
+top-route: top-cts
+	$(call finish_stage,grt,$(FINISH_STAMPS)/cts flow/pwb_top/route_diodes.tcl flow/pwb_top/route_layers.tcl \
+	    flow/pwb_top/route_capture.tcl constraints/pwb_top/capture.sdc, \
+	  $(FINISH_RESULTS)/5_1_grt.odb, \
+	  rm -f $(FINISH_RESULTS)/5_* $(FINISH_RESULTS)/6_* && \
+	  $(FINISH_ORFS_GRT) do-5_1_grt && \
+	  mv $(FINISH_RESULTS)/5_1_grt.odb $(FINISH_RESULTS)/5_1_grt_func.odb && \
+	  cp $(FINISH_CAPTURE_SDC) $(FINISH_RESULTS)/5_capture.sdc && \
+	  $(FINISH_ORFS_GRT) run RUN_SCRIPT=$(FINISH_HOOKS)/route_capture.tcl RUN_LOG_NAME_STEM=5_1_grt_capture)
+	$(call finish_stage,drt,$(FINISH_STAMPS)/grt flow/pwb_top/route_fill.tcl, \
+	  $(FINISH_RESULTS)/5_route.odb, \
+	  rm -f $(FINISH_RESULTS)/5_2_* $(FINISH_RESULTS)/5_3_* $(FINISH_RESULTS)/5_route.* $(FINISH_RESULTS)/6_* && \
+	  $(FINISH_ORFS_DRT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Metal fill, the final report with extraction, and the GDS merged with the
+# partition's layout
+top-final: top-route
+	$(call finish_stage,final,$(FINISH_STAMPS)/drt $(wildcard $(FINISH_ZONE_GDS)), \
+	  $(FINISH_RESULTS)/6_final.gds, \
+	  rm -f $(FINISH_RESULTS)/6_* && \
+	  $(FINISH_ORFS_FINAL) do-finish && \
+	  $(FINISH_ORFS_FINAL) do-gds)
+
+# Each mode at each corner in a session of its own, on the extracted final
+# database (or FINISH_CHECK_DB at an earlier stage, with global-route
+# parasitics)
+FINISH_CHECK_DB ?= 6_final.odb
+
+top-check:
+	for mode in $(FINISH_MODES); do for corner in slow fast; do \
+	  $(FINISH_ORFS_FINAL) CORNERS=$$corner TOP_CHECK_DB=$(FINISH_CHECK_DB) \
+	    TOP_CHECK_SDC=$(CURDIR)/constraints/pwb_top/$$mode.sdc \
+	    run RUN_SCRIPT=$(FINISH_HOOKS)/final_check.tcl RUN_LOG_NAME_STEM=7_check_$${mode}_$$corner \
+	    > /dev/null || exit 1; \
+	done; done
+	grep -h '^Check ' $(addprefix $(FINISH_LOGS)/7_check_,$(foreach mode,$(FINISH_MODES),$(mode)_slow.log $(mode)_fast.log))
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Layout, abstract, timing views, netlist, parasitics and the mode SDCs of
+# both levels, in one folder per level.
+HANDOFF      ?= $(BUILD)/handoff
+HANDOFF_TOP   = $(HANDOFF)/pwb_top
+HANDOFF_ZONE  = $(HANDOFF)/pwb_zone
+
+handoff: top-final
+	mkdir -p $(HANDOFF_TOP)/sdc $(HANDOFF_ZONE)/sdc
+	sed -e '/set_driving_cell/d' constraints/pwb_top/func.sdc > $(FINISH_RESULTS)/7_views.sdc
+	for corner in slow fast; do \
+	  $(FINISH_ORFS_FINAL) CORNERS=$$corner run RUN_SCRIPT=$(FINISH_HOOKS)/final_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
+	done
+	cp $(FINISH_RESULTS)/6_final.gds $(FINISH_RESULTS)/6_final.v $(FINISH_RESULTS)/pwb_top.lef \
+	  $(FINISH_RESULTS)/pwb_top_slow.lib $(FINISH_RESULTS)/pwb_top_fast.lib \
+	  $(FINISH_RESULTS)/pwb_top_slow.spef $(FINISH_RESULTS)/pwb_top_fast.spef $(HANDOFF_TOP)/
+	cp $(addprefix constraints/pwb_top/,$(addsuffix .sdc,$(FINISH_MODES))) $(HANDOFF_TOP)/sdc/
+	cp $(addprefix constraints/pwb_zone/,$(addsuffix .sdc,$(FINISH_MODES))) $(HANDOFF_ZONE)/sdc/
+	cp $(FINISH_VIEWS)/pwb_zone.lef $(FINISH_VIEWS)/pwb_zone_*.lib $(HANDOFF_ZONE)/
+	for file in 6_final.gds 6_final.v 6_final.spef; do \
+	  if [ -e $(FINISH_ZONE_RESULTS)/$$file ]; then cp $(FINISH_ZONE_RESULTS)/$$file $(HANDOFF_ZONE)/; \
+	  else echo "handoff: partition $$file not built yet" >&2; fi; \
+	done
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
