@@ -4,8 +4,8 @@ Runs
 Every run below was made at 4 threads with the flow of the commit it names,
 at the slow corner (1.08 V, 125 C) with scan flops, 5% derates and 0.2 ns of
 setup uncertainty. Placement figures use placement parasitics and ideal
-clocks. No run has reached the clock tree or detailed routing yet, so the DRC
-count is not available for any of them. Overflow is the global-route
+clocks, and later stages the tree and global-route parasitics. The DRC
+count is that of the router's own checker. Overflow is the global-route
 estimate summed over Metal2 to Metal5.
 
 1 Run table
@@ -22,12 +22,22 @@ zone-place-2 b  pwb_zone  placement, repaired  +0.011    0          +0.018     4
 top-place-1 a   pwb_top   global placement     -52.16    -184,436   +0.20      4,887,635  n/a    1,173,795 um2 top cells
 top-place-1 b   pwb_top   placement, repaired  -2.37     -1,154     n/r        588        n/a    745,417 um2 top cells
 top-place-2     pwb_top   placement, repaired  -2.40     -1,918     +0.25      0          n/a    749,957 um2 top cells
+zone-route-1    pwb_zone  tree, global route   -0.920    -5.41      +0.05      7,317      n/a    60.5% after the tree
+zone-route-2    pwb_zone  tree, global route   -0.584    -2.049     +0.016     0          0      51.6% at floorplan
+top-place-3     pwb_top   placement, repaired  -0.03     -0.13      +0.14      474        n/a    7,059 top scan flops
+top-route-1     pwb_top   detailed route       -1.29     -124       -0.11      0          0      on an earlier placement
 ==============  ========  ===================  ========  =========  =========  =========  =====  ===========================
 
 Run ``zone-place-2 a`` is the flow of ``zone-place-1`` on the RTL of commit
 ``ce1587b``, and ``zone-place-2 b`` the same RTL with the floorplan of commit
 ``b473bf6``. Run ``top-place-1 b`` is commit ``a070620``, and
-``top-place-2`` commit ``ed72187``. "n/r" marks a hold
+``top-place-2`` commit ``ed72187``. Runs ``zone-route-1`` and
+``zone-route-2`` used the partition RTL of commit ``1f27fc7`` with the flow
+of commit ``a6b61d0`` (``zone-route-2``) and the arrangement before it
+(``zone-route-1``); the DRC count of ``zone-route-2`` is its detailed route.
+Run ``top-place-3`` is commit ``581276f``, and ``top-route-1`` an earlier
+placement of the same series with the stages of commit ``47bd558``, where
+the timing figures are those after extraction. "n/r" marks a hold
 figure that the run did not report.
 
 2 Records
@@ -41,6 +51,13 @@ figure that the run did not report.
   B loop at the fabric port
 * ``top-place-2.rst``: the one-hot AR select, and the barrier head paths that
   now bind
+* ``zone-route-1.rst``: why no vertical track crosses a macro, and the
+  overflow after the tree
+* ``zone-route-2.rst``: the column in the northeast corner, with no overflow
+* ``top-place-3.rst``: registered release decisions and reset stages, and the
+  top within its placed timing target
+* ``top-route-1.rst``: the first pass of the top's scan, trunk, routing and
+  GDS stages
 
 3 Pictures
 ----------
@@ -49,4 +66,6 @@ The pictures are written by the flow, not drawn by hand.
 ``pwb_zone_place.png`` and ``pwb_zone_overflow.png`` come from
 ``flow/pwb_zone/layout_image.py`` on run ``zone-place-2 b``, and
 ``pwb_top_place.png`` (cells coloured by unit) from ``flow/pwb_top/place_map.py``
-on run ``top-place-2``.
+on run ``top-place-3``. ``pwb_zone_cts_overflow.png`` shows the overflow of
+``zone-route-1`` after the tree, from the same script as the partition's
+other pictures.
