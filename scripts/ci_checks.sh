@@ -52,6 +52,9 @@ step early-top make early-top
 wait "$function_pid"
 report signoff-top-function $?
 
+# Register-reset crossings and clk_cfg pulses, seen only from inside
+step bench-probes make probes
+
 # The partition where it stands in the top's bench
 step signoff-zone-function signoff run signoff/pwb_zone.toml --only lock,design,bench --out build/signoff/ci-zone
 

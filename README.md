@@ -107,8 +107,8 @@ The project needs these tools, all found on the build machine:
 The test command is `make ci`, which `.ci/run` calls. It runs the top's
 function checks with coverage and mutants, the partition flow through
 placement with its stops, the floorplan and scan target check, the bad
-inputs of both checks, early sign-off of both levels and the partition's
-bench where it stands.
+inputs of both checks, early sign-off of both levels, the bench with its
+internal probes and the partition's bench where it stands.
 
 | Target | What it does |
 |---|---|
