@@ -62,9 +62,9 @@ set_case_analysis 0 [get_pins {u_zone*/ord_line[5]}]
 # flop, so assertion is bounded without clock latency.
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
 # The partition abstract carries no arc on rst_core_n, because the partition
-# bounds its own 5.0 ns from that pin. The top's wire from the port to each
-# partition pin, up to 5 mm long, gets 3.0 ns on both edges.
-set_max_delay 3.0 -ignore_clock_latency -from [get_ports rst_core_n] \
-  -to [get_pins u_zone*/rst_core_n]
+# bounds its own 5.0 ns from that pin. The top's wire to each partition pin,
+# up to 5 mm long, gets 3.0 ns on both edges. It starts at the top's
+# synchronizer, and at the port while test_mode bypasses it.
+set_max_delay 3.0 -ignore_clock_latency -to [get_pins u_zone*/rst_core_n]
 # The tester releases them with the clock stopped, so no hold check applies.
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
