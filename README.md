@@ -19,7 +19,7 @@ placement; no level has a complete GDS or a whole sign-off run yet.
 
 The table gives each target of the specification beside its measured value.
 Figures come from the runs named, which are recorded in `runs/` with the
-commit they used; the bench figures come from `make ci` at commit `47bd558`.
+commit they used; the bench figures come from `make ci` at commit `26b9f03`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
