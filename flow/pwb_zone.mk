@@ -96,7 +96,7 @@ ZONE_GRT_INPUTS   := flow/pwb_zone/config.mk flow/pwb_zone/fastroute.tcl flow/pw
                      flow/pwb_zone/antennas.tcl
 ZONE_ROUTE_INPUTS := flow/pwb_zone/config.mk
 ZONE_FINAL_INPUTS := flow/pwb_zone/config.mk
-ZONE_VIEW_INPUTS  := flow/pwb_zone/config.mk constraints/pwb_zone/flow.sdc
+ZONE_VIEW_INPUTS  := flow/pwb_zone/config.mk constraints/pwb_zone/flow.sdc constraints/pwb_zone/views.sdc
 ZONE_VIEWS_DIR    := $(ZONE_WORK)/views
 ZONE_ROUTE_THREADS := 8
 
@@ -142,7 +142,8 @@ zone-views: zone-final
 	$(call zone_stage,views,$(ZONE_VIEW_INPUTS),final,$(ZONE_VIEWS_DIR)/pwb_zone_typ.lib, \
 	  mkdir -p $(ZONE_VIEWS_DIR) && \
 	  cp $(ZONE_RESULTS)/6_final.odb $(ZONE_RESULTS)/6_final.spef $(ZONE_VIEWS_DIR)/ && \
-	  sed -e '/set_driving_cell/d' $(ZONE_RESULTS)/6_final.sdc > $(ZONE_VIEWS_DIR)/6_final.sdc && \
+	  { sed -e '/set_driving_cell/d' $(ZONE_RESULTS)/6_final.sdc; cat constraints/pwb_zone/views.sdc; } \
+	    > $(ZONE_VIEWS_DIR)/6_final.sdc && \
 	  for corner in slow fast typ; do \
 	    $(ZONE_LOCK) $(ZONE_VIEW_ORFS) CORNERS=$$corner do-generate_abstract && \
 	    mv $(ZONE_VIEWS_DIR)/logs/generate_abstract.log $(ZONE_VIEWS_DIR)/logs/generate_abstract_$$corner.log || exit 1; \

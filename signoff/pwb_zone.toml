@@ -111,3 +111,34 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["zone_bresp[0]", "ord_line[5]"]
+reason = "the bridge answers only OKAY or SLVERR, and 32 lines need five index bits"
+
+[[allow]]
+what   = "unread_input"
+names  = ["zone_wlast"]
+reason = "bursts are counted from AWLEN, and WLAST is checked only by an assertion"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# In capture the test mux passes rst_core_n straight to every flop. The
+# tester changes it only with the clock stopped.
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n"]
+modes  = ["capture"]
+reason = "test-mode reset bypass, changed by the tester only with the clock stopped"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_reset_sync.u_sync.first_stage", "u_reset_sync.u_sync.q"]
+modes  = ["func", "mbist"]
+reason = "asserted asynchronously and released through the partition's two-stage synchronizer"

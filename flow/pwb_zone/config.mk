@@ -79,13 +79,21 @@ export MAX_ROUTING_LAYER            = Metal5
 # The kit's fanout limit of 8 binds the tree as well. Port budgets follow
 # the built tree, so timing is repaired in POST_CTS_TCL after the SDC is
 # read again, and the stock repair of the stage is skipped.
+# Repeaters every 250 um in place of 100 take four buf_16 stages off the
+# upper tree levels, about 0.45 ns of insertion at the slow corner.
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_DISTANCE       = 250
 export PRE_CTS_TCL            = $(ZONE_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(ZONE_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export ZONE_FLOW_SDC          = $(PWB_ROOT)/constraints/pwb_zone/flow.sdc
 export HOLD_SLACK_MARGIN      = 0.05
+# Repair leaves room for extraction, which found skid outputs at 358 fF
+# against 300 and SRAM address pins 4% over their slew limit after routing
+# with no margin.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
+export SETUP_SLACK_MARGIN     = 0.05
 # Repair would remove the mouth buffers of mouth_buffers.tcl, whose detour
 # the placement estimate does not see.
 export SKIP_BUFFER_REMOVAL    = 1

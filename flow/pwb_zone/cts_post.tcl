@@ -9,22 +9,22 @@ set max_fanout 8
 # ----------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ----------------------------------------------------------------------------
-# Each pin joins the nearest leaf net of the tree that still has room under
-# the fanout limit, so the macro is clocked with its neighbouring registers.
-# Leaves are the buffered nets below clk_core, found through buffers only,
-# so that no macro lands behind a clock gate.
+# Each macro gets a clock buffer of its own beside its clock pins, driven from
+# the net that feeds the nearest leaf buffer, so the macro is clocked with its
+# neighbouring registers. Hung on a leaf net directly, the four clock pins and
+# their wire slowed that leaf's registers to 437 ps of clock slew. Leaves are
+# the buffered nets below clk_core, found through buffers only, so that no
+# macro lands behind a clock gate.
 set leaves {}
 set pending [list [$block findNet clk_core]]
 while {[llength $pending] > 0} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
-  set sinks 0
   set registers 0
   set driver ""
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
-    incr sinks
     if {[string match sg13g2_buf* [$master getName]]} {
       set output [[[$iterm getInst] findITerm X] getNet]
       if {$output ne "NULL"} { lappend pending $output }
@@ -32,35 +32,92 @@ while {[llength $pending] > 0} {
       incr registers
     }
   }
-  if {$driver ne "" && $registers > 0} { lappend leaves [list $net $driver $sinks] }
+  if {$driver ne "" && $registers > 0 && [[$driver findITerm A] getNet] ne "NULL"} {
+    lappend leaves $driver
+  }
 }
 
+set macro_pins [dict create]
 foreach entry $::zone_sram_clock_pins {
   lassign $entry inst pin
-  set iterm [$inst findITerm $pin]
-  set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict lappend macro_pins [$inst getName] $pin
+}
+
+set clock_master [[ord::get_db] findMaster sg13g2_buf_8]
+dict for {name pins} $macro_pins {
+  set inst [$block findInst $name]
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    set box [[$inst findITerm $pin] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set pin_x [expr {$sum_x / [llength $pins]}]
+  set pin_y [expr {$sum_y / [llength $pins]}]
+
   set best ""
   set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf net driver sinks
-    if {$sinks >= $max_fanout} continue
+  foreach driver $leaves {
     lassign [$driver getLocation] x y
     # Registers across the macro are far away for a wire, however close.
     set distance [expr {abs($x - $pin_x) + 4 * abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
+      set best $driver
       set best_distance $distance
     }
   }
-  if {$best eq ""} { error "no leaf net with room for [$inst getName]/$pin" }
-  set net [lindex $best 0]
-  $iterm connect $net
-  set index [lsearch -exact $leaves $best]
-  lset leaves $index 2 [expr {[lindex $best 2] + 1}]
-  puts [format "SRAM clock %s/%s on %s (%d sinks), driver %.0f um away" [$inst getName] $pin \
-    [$net getName] [expr {[lindex $best 2] + 1}] [expr {$best_distance / double($dbu)}]]
+  if {$best eq ""} { error "no leaf buffer near $name" }
+
+  set feed [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $clock_master "clkbuf_sram_$name"]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  set output [odb::dbNet_create $block "clknet_sram_$name"]
+  $output setSigType CLOCK
+  [$buffer findITerm X] connect $output
+  foreach pin $pins { [$inst findITerm $pin] connect $output }
+  puts [format "SRAM clock %s: %d pins on %s, beside leaf %s %.0f um away" $name [llength $pins] \
+    [$output getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# ----------------------------------------------------------------------------
+# Clock nets over the fanout limit
+# ----------------------------------------------------------------------------
+# The tree builder gives a small gated net one buffer, 16 sinks on some skid
+# registers, against the kit's fanout limit of 8. The driver is cloned and
+# the sinks are split by position between the two.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { lappend sinks $iterm }
+  }
+  if {$driver eq "" || [llength $sinks] <= $max_fanout} continue
+  if {![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+    error "clock net [$net getName] has [llength $sinks] sinks behind [$driver getName]"
+  }
+  set sorted [lsort -integer -index 1 [lmap iterm $sinks {
+    set box [$iterm getBBox]
+    list $iterm [expr {[$box xMin] + 4 * [$box yMin]}]
+  }]]
+  set half [expr {[llength $sorted] / 2}]
+  set clone [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split"]
+  lassign [$driver getLocation] x y
+  $clone setLocation $x $y
+  $clone setPlacementStatus PLACED
+  [$clone findITerm A] connect [[$driver findITerm A] getNet]
+  set output [odb::dbNet_create $block "[$net getName]_split"]
+  $output setSigType CLOCK
+  [$clone findITerm X] connect $output
+  foreach entry [lrange $sorted $half end] {
+    set iterm [lindex $entry 0]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  puts "Clock net [$net getName]: [llength $sinks] sinks split with [$clone getName]"
 }
 
 # ----------------------------------------------------------------------------
