@@ -41,6 +41,28 @@ early: zone-place top-synth
 	signoff run signoff/pwb_top.toml --early $(TOP_SYNTH_V) --out $(BUILD)/signoff/early-top
 
 # ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+# Both levels from RTL to GDS and hand-off views, the sign-off command on
+# each level, then the project's own checks on the final databases. A level
+# that fails does not stop the rest, and the target fails at the end.
+SIGNOFF_OUT   ?= $(BUILD)/signoff
+FINAL_ZONE_DB  = $(ZONE_RESULTS)/6_final.odb
+FINAL_TOP_DB   = $(FINISH_RESULTS)/6_final.odb
+
+signoff:
+	$(MAKE) --no-print-directory zone-views zone-route-image
+	$(MAKE) --no-print-directory handoff
+	@status=0; \
+	signoff run signoff/pwb_zone.toml -j $(THREADS) --out $(SIGNOFF_OUT)/pwb_zone || status=1; \
+	signoff run signoff/pwb_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/pwb_top || status=1; \
+	$(MAKE) --no-print-directory -k own-checks OWN_TOP_RUN=$(SIGNOFF_OUT)/pwb_top OWN_ZONE_RUN=$(SIGNOFF_OUT)/pwb_zone \
+	  OWN_TOP_LAYOUT=$(FINAL_TOP_DB) || status=1; \
+	$(MAKE) --no-print-directory -k gatesim GATESIM_ZONE_ODB=$(FINAL_ZONE_DB) GATESIM_TOP_ODB=$(FINAL_TOP_DB) \
+	  GATESIM_TOP_V=$(BUILD)/gatesim/netlists/pwb_top.v || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 

@@ -93,7 +93,7 @@ Edge      Pins                                      Placement
 ========  ========================================  ==================================================
 South     zone<n>_*, 258 per port                   on Metal2, each directly below the partition pin
                                                     of u_zone<n> that it feeds
-North     fab_*, 410                                on Metal4 at a pitch of 0.96 um, centred on the
+North     fab_*, 410                                on Metal4 at a pitch of 1.44 um, centred on the
                                                     edge
 West      clk_core, rst_core_n, rst_cfg_n,          on Metal3 at a pitch of 0.84 um, upward from the
           test_mode, scan_en, scan_in, scan_out,    southwest corner in this order

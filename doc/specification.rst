@@ -776,7 +776,7 @@ Level       Edge                                      Pins
 ==========  ========================================  ==================================================
 Top         south                                     zone<n>_* (258 per port), below u_zone<n>, on
                                                       Metal2
-Top         north                                     fab_* (410), centred at a pitch of 0.96 um, on
+Top         north                                     fab_* (410), centred at a pitch of 1.44 um, on
                                                       Metal4
 Top         west, from the southwest corner           clk_core, rst_core_n, rst_cfg_n, test_mode,
                                                       scan_en, scan_in, scan_out, clk_cfg_phase, irq,

@@ -28,7 +28,9 @@ ZONE_SOURCE    ?= $(firstword $(foreach stage,3_6_place_repair_timing 3_place 2_
                     $(if $(wildcard $(ZONE_RESULTS)/$(stage).odb),$(stage))))
 ZONE_SOURCE_SDC = $(ZONE_RESULTS)/$(if $(filter 3_6_%,$(ZONE_SOURCE)),3_place,$(ZONE_SOURCE)).sdc
 TOP_ABSTRACT    = $(TOP_BUILD)/abstract
-ZONE_VIEWS     ?= $(TOP_ABSTRACT)
+# The top is built on the routed partition's views. The abstract of its
+# placement serves the early check of the top's netlist.
+ZONE_VIEWS     ?= $(ZONE_VIEWS_DIR)
 ZONE_VIEW_FILES = $(addprefix $(ZONE_VIEWS)/,pwb_zone.lef pwb_zone_slow.lib pwb_zone_fast.lib pwb_zone_typ.lib)
 
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
@@ -62,16 +64,13 @@ endef
 # loaded the fast view takes the slow clock-to-output and hides hold misses.
 # set_driving_cell is dropped, since write_timing_model adds that cell's delay
 # to every arc.
-# rst_core_n is cut inside the view. Its set_max_delay would become a setup
-# arc that bounds the release alone and leaves the assertion unconstrained at
-# the top. The top bounds its wire up to the pin, the partition the rest.
 top-abstract: zone-place
-	$(call top_stage,abstract,$(ZONE_RESULTS)/$(ZONE_SOURCE).odb $(ZONE_SOURCE_SDC) $(ZONE_CONFIG), \
+	$(call top_stage,abstract,$(ZONE_RESULTS)/$(ZONE_SOURCE).odb $(ZONE_SOURCE_SDC) $(ZONE_CONFIG) constraints/pwb_zone/views.sdc, \
 	  $(TOP_ABSTRACT)/pwb_zone_typ.lib, \
 	  mkdir -p $(TOP_ABSTRACT) && \
 	  cp $(ZONE_RESULTS)/$(ZONE_SOURCE).odb $(TOP_ABSTRACT)/ && \
 	  { sed -e '/set_driving_cell/d' $(ZONE_SOURCE_SDC); \
-	    echo 'set_false_path -from [get_ports rst_core_n]'; } > $(TOP_ABSTRACT)/$(ZONE_SOURCE).sdc && \
+	    cat constraints/pwb_zone/views.sdc; } > $(TOP_ABSTRACT)/$(ZONE_SOURCE).sdc && \
 	  $(ABSTRACT_ORFS) CORNERS=slow do-generate_abstract && \
 	  mv $(TOP_ABSTRACT)/logs/generate_abstract.log $(TOP_ABSTRACT)/logs/generate_abstract_slow.log && \
 	  $(ABSTRACT_ORFS) CORNERS=fast do-generate_abstract && \
@@ -79,7 +78,7 @@ top-abstract: zone-place
 	  $(ABSTRACT_ORFS) CORNERS=typ do-generate_abstract && \
 	  mv $(TOP_ABSTRACT)/logs/generate_abstract.log $(TOP_ABSTRACT)/logs/generate_abstract_typ.log)
 
-top-synth: $(if $(filter $(TOP_ABSTRACT),$(ZONE_VIEWS)),top-abstract)
+top-synth: $(if $(filter $(TOP_ABSTRACT),$(ZONE_VIEWS)),top-abstract,$(if $(filter $(ZONE_VIEWS_DIR),$(ZONE_VIEWS)),zone-views))
 	$(call top_stage,synth,$(TOP_CONFIG) $(TOP_RTL) $(TOP_SDC) $(ZONE_VIEW_FILES), \
 	  $(TOP_RESULTS)/1_synth.odb, \
 	  $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth)

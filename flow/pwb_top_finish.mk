@@ -56,11 +56,14 @@ FINISH_CTS_VARS = \
 
 FINISH_ROUTE_VARS = \
   PRE_GLOBAL_ROUTE_TCL=$(FINISH_HOOKS)/route_diodes.tcl \
-  MAX_REPAIR_ANTENNAS_ITER_GRT=5 \
-  PRE_DETAIL_ROUTE_TCL=$(FINISH_HOOKS)/route_fill.tcl \
+  MAX_REPAIR_ANTENNAS_ITER_GRT=5
+
+# Filler goes in after detailed routing. Placed before it, the filler left
+# the router's antenna repair no room for its diodes (DPL-0036).
+FINISH_DRT_VARS = \
+  $(FINISH_ROUTE_VARS) \
   MAX_REPAIR_ANTENNAS_ITER_DRT=3 \
-  TOP_FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
-  FILL_CELLS=
+  FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
 
 FINISH_FINAL_VARS = \
   FILL_CELLS= \
@@ -80,7 +83,7 @@ FINISH_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_C
 FINISH_ORFS_SCAN  = $(FINISH_ORFS) NUM_CORES=4 $(FINISH_SCAN_VARS)
 FINISH_ORFS_CTS   = $(FINISH_ORFS) NUM_CORES=4 $(FINISH_CTS_VARS)
 FINISH_ORFS_GRT   = $(FINISH_ORFS) NUM_CORES=4 $(FINISH_ROUTE_VARS)
-FINISH_ORFS_DRT   = $(FINISH_ORFS) NUM_CORES=8 $(FINISH_ROUTE_VARS)
+FINISH_ORFS_DRT   = $(FINISH_ORFS) NUM_CORES=8 $(FINISH_DRT_VARS)
 FINISH_ORFS_FINAL = $(FINISH_ORFS) NUM_CORES=4 $(FINISH_FINAL_VARS)
 
 # A stage reruns when the content of its inputs or its commands change,
@@ -98,7 +101,7 @@ define finish_stage
 	fi
 endef
 
-.PHONY: top-scan top-cts top-route top-final top-check handoff
+.PHONY: top-scan top-cts top-grt top-route top-final top-check handoff
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -136,9 +139,8 @@ top-cts: top-scan
 	    RUN_SCRIPT=$(FINISH_HOOKS)/cts_capture.tcl RUN_LOG_NAME_STEM=4_4_capture)
 
 # Global routing with the boundary diodes and antenna repair, and hold
-# repaired once more in capture, then detailed routing on 8 threads with the
-# fillers placed ahead of it.
-top-route: top-cts
+# repaired once more in capture, then detailed routing on 8 threads.
+top-grt: top-cts
 	$(call finish_stage,grt,$(FINISH_STAMPS)/cts flow/pwb_top/route_diodes.tcl flow/pwb_top/route_layers.tcl \
 	    flow/pwb_top/route_capture.tcl constraints/pwb_top/capture.sdc, \
 	  $(FINISH_RESULTS)/5_1_grt.odb, \
@@ -147,7 +149,9 @@ top-route: top-cts
 	  mv $(FINISH_RESULTS)/5_1_grt.odb $(FINISH_RESULTS)/5_1_grt_func.odb && \
 	  cp $(FINISH_CAPTURE_SDC) $(FINISH_RESULTS)/5_capture.sdc && \
 	  $(FINISH_ORFS_GRT) run RUN_SCRIPT=$(FINISH_HOOKS)/route_capture.tcl RUN_LOG_NAME_STEM=5_1_grt_capture)
-	$(call finish_stage,drt,$(FINISH_STAMPS)/grt flow/pwb_top/route_fill.tcl, \
+
+top-route: top-grt
+	$(call finish_stage,drt,$(FINISH_STAMPS)/grt, \
 	  $(FINISH_RESULTS)/5_route.odb, \
 	  rm -f $(FINISH_RESULTS)/5_2_* $(FINISH_RESULTS)/5_3_* $(FINISH_RESULTS)/5_route.* $(FINISH_RESULTS)/6_* && \
 	  $(FINISH_ORFS_DRT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)

@@ -45,9 +45,10 @@ step floorplan-targets make check-floorplan
 step floorplan-bad-inputs make check-floorplan-cases
 step flow-stop-bad-inputs make zone-check-cases
 
-# Constraints and taps of each level
+# Constraints and taps of each level. The top's netlist is synthesized on
+# the abstract of the placed partition, since CI does not route it.
 step early-zone make early-zone
-step early-top make early-top
+step early-top make early-top ZONE_VIEWS=build/flow-top/abstract
 
 wait "$function_pid"
 report signoff-top-function $?

@@ -6,8 +6,8 @@ design = "designs/pwb_top.json"
 
 [files]
 synth = "build/flow-top/results/ihp-sg13g2/pwb_top/base/1_2_yosys.v"
-odb   = "build/flow-top/results/ihp-sg13g2/pwb_top/base/6_final.odb"
-gds   = "build/flow-top/results/ihp-sg13g2/pwb_top/base/6_final.gds"
+odb   = "build/top-finish/flow-top/results/ihp-sg13g2/pwb_top/base/6_final.odb"
+gds   = "build/top-finish/flow-top/results/ihp-sg13g2/pwb_top/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -15,12 +15,13 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
-# The partition views are written from its placed database by make
-# top-abstract, one corner per session.
+# The partition views are written from its routed database by make
+# zone-views, one corner per session.
 [[macro]]
 name = "pwb_zone"
-lef  = "build/flow-top/abstract/pwb_zone.lef"
-lib  = { slow    = "build/flow-top/abstract/pwb_zone_slow.lib", typical = "build/flow-top/abstract/pwb_zone_typ.lib", fast = "build/flow-top/abstract/pwb_zone_fast.lib" }
+lef  = "build/flow-zone/views/pwb_zone.lef"
+gds  = "build/flow-zone/results/ihp-sg13g2/pwb_zone/base/6_final.gds"
+lib  = { slow = "build/flow-zone/views/pwb_zone_slow.lib", typical = "build/flow-zone/views/pwb_zone_typ.lib", fast = "build/flow-zone/views/pwb_zone_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Power

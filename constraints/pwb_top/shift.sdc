@@ -57,8 +57,10 @@ set_case_analysis 0 [get_pins {u_zone*/ord_line[5]}]
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 # In test mode both reset pins bypass their synchronizers and reach every
-# flop, so assertion is bounded without clock latency.
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+# flop, so assertion is bounded without clock latency. The tester changes
+# them only with the clocks stopped and holds each level for a whole 50 ns
+# test cycle, so the tree to some 7,000 flops gets 20 ns.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
 # The partition abstract carries no arc on rst_core_n, because the partition
 # bounds its own 5.0 ns from that pin. The top's wire to each partition pin,
 # up to 5 mm long, gets 3.0 ns on both edges. It starts at the top's

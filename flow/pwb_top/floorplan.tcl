@@ -94,7 +94,7 @@ foreach name [ports_matching {zone*}] {
 
 # Fabric master, centred on the north edge
 set fabric      [ports_matching {fab_*}]
-set pitch       0.96
+set pitch       1.44
 set die_north   [um [$die yMax]]
 set centre      [expr { ([um [$die xMin]] + [um [$die xMax]]) / 2 }]
 set x           [expr { floor(($centre - [llength $fabric] * $pitch / 2) / $site_width) * $site_width }]

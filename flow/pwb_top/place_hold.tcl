@@ -39,7 +39,7 @@ set widest 0
 foreach inst [array names pin_x] {
   set widest [expr { max($widest, [[$inst getMaster] getWidth]) }]
 }
-set pin_pitch [ord::microns_to_dbu 0.96]
+set pin_pitch [ord::microns_to_dbu 1.44]
 set rows      [expr { int(ceil(double($widest) / $pin_pitch)) }]
 set top_row   [expr { [$core yMax] - $::env(PORT_FLOP_GAP_ROWS) * $row_height }]
 
