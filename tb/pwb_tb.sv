@@ -840,10 +840,15 @@ module pwb_tb;
     board.final_check();
   endtask
 
+  // The design's assertions are held off until reset has acted. Gate-level
+  // runs start every flop at a random value, and a reset stage that starts
+  // released would let them judge state that no reset has set.
   task automatic power_on();
+    $assertoff;
     rst_core_n = 1'b0;
     rst_cfg_n  = 1'b0;
     step(6);
+    $asserton;
     rst_core_n = 1'b1;
     rst_cfg_n  = 1'b1;
     step(10);
@@ -2498,6 +2503,27 @@ module pwb_tb;
       fail($sformatf("%s: irq is %0d", what, irq));
   endtask
 
+  // With the bridge idle every tracker entry is free, so a B for any line
+  // below LINES of any port has nothing outstanding and is recorded alone.
+  task automatic stray_b_every_entry();
+    logic [7:0] id;
+    string      what;
+    for (int port = 0; port < 4; port++) begin
+      for (int line = 0; line < ZONE_LINES; line++) begin
+        id   = {2'(port), 6'(line)};
+        what = $sformatf("stray B %02h on a free tracker entry", id);
+        inject_b(cycle + 2, id);
+        step(12);
+        if (!irq)
+          fail($sformatf("%s: irq is low", what));
+        reg_expect(REG_ERR_STATUS, 32'h2, 32'h7, what);
+        reg_expect(REG_ERR_ID, 32'(id), 32'hFF, what);
+        reg_write(REG_ERR_STATUS, 32'h2);
+        check_irq(1'b0, $sformatf("after clearing the %s", what));
+      end
+    end
+  endtask
+
   task automatic test_errors();
     logic [31:0] line_fixed;
     logic [31:0] line;
@@ -2598,6 +2624,9 @@ module pwb_tb;
     step(12);
     reg_expect(REG_ERR_ID, 32'(STRAY_B2), 32'hFF, "ERR_ID after a new error");
     reg_write(REG_ERR_STATUS, 32'h7);
+
+    // stray B on each free entry of the tracker
+    stray_b_every_entry();
 
     // unmapped registers answer SLVERR and change nothing
     reg_unmapped(12'h01C);
