@@ -65,14 +65,14 @@ FINISH_DRT_VARS = \
   MAX_REPAIR_ANTENNAS_ITER_DRT=3 \
   FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
 
+# Without the partition's routed layout the top GDS holds an empty pwb_zone
+# cell, and is for inspection only. The kit's own list of empty SRAM cells
+# is repeated then, with pwb_zone added.
 FINISH_FINAL_VARS = \
   FILL_CELLS= \
-  $(if $(wildcard $(FINISH_ZONE_GDS)),ADDITIONAL_GDS="$(abspath $(FINISH_ZONE_GDS))") \
-  GDS_ALLOW_EMPTY="$(FINISH_GDS_ALLOW_EMPTY)"
+  $(if $(wildcard $(FINISH_ZONE_GDS)),ADDITIONAL_GDS="$(abspath $(FINISH_ZONE_GDS))",GDS_ALLOW_EMPTY="$(FINISH_GDS_ALLOW_EMPTY)")
 
-# Without the partition's routed layout the top GDS holds an empty pwb_zone
-# cell, and is for inspection only.
-FINISH_GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$(if $(wildcard $(FINISH_ZONE_GDS)),,|pwb_zone)
+FINISH_GDS_ALLOW_EMPTY = RM_IHPSG13_[0-9]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|pwb_zone
 
 FINISH_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
                 WORK_HOME=$(abspath $(FINISH_BUILD)) TOP_BUILD=$(abspath $(FINISH_BUILD)) \
