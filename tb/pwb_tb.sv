@@ -2205,6 +2205,19 @@ module pwb_tb;
       for (int port = 0; port < 4; port++)
         check_every_line(port, every_line_region(port, round), since);
     end
+
+    // every line filled by halves, age closing still off
+    since = cycle;
+    fork
+      fill_every_line(0);
+      fill_every_line(1);
+      fill_every_line(2);
+      fill_every_line(3);
+    join
+    settle("filled lines");
+    for (int port = 0; port < 4; port++)
+      check_every_line(port, filled_region(port), since);
+
     reg_write(REG_AGE_LIMIT, AGE_RESET);
     finish_image("same_line");
   endtask
@@ -2251,6 +2264,44 @@ module pwb_tb;
       fail($sformatf("every line: zone %0d left line indices %08h unused with %0d lines open", port, ~used,
                      ZONE_LINES));
   endfunction
+
+  function automatic logic [31:0] filled_region(int port);
+    return port_base(port) + 32'h1_B000;
+  endfunction
+
+  // The lower half of each line comes as two back-to-back writes of one ID,
+  // so that the second takes its line index from the allocate stage. With
+  // age closing off, only the full rule can send a line before the flush.
+  task automatic fill_every_line(int port);
+    logic [31:0] line;
+    longint      start;
+    for (int index = 0; index < ZONE_LINES; index++) begin
+      line = filled_region(port) + 32'(64 * index);
+      post(make_write(port, index % 16, line, 2, 3, BURST_INCR));
+      post(make_write(port, index % 16, line + 32'h10, 2, 3, BURST_INCR));
+    end
+    wait_port(port, 800, "lower halves of every line");
+    step(40);
+    for (int index = 0; index < ZONE_LINES; index++) begin
+      line = filled_region(port) + 32'(64 * index);
+      if (fabric_writes_to(line) != 0)
+        fail($sformatf("half line: zone %0d line %08h reached the fabric with age closing off, %s", port,
+                       line, board.line_history(port, line)));
+    end
+
+    for (int index = 0; index < ZONE_LINES; index++)
+      post(make_write(port, index % 16, filled_region(port) + 32'(64 * index + 32), 4, 3, BURST_INCR));
+    wait_port(port, 800, "upper halves of every line");
+    start = cycle;
+    for (int index = 0; index < ZONE_LINES; index++) begin
+      line = filled_region(port) + 32'(64 * index);
+      while (fabric_writes_to(line) == 0 && cycle - start < 1500)
+        step(1);
+      if (fabric_writes_to(line) == 0)
+        fail($sformatf("full line: zone %0d line %08h not sent without a flush, %s", port, line,
+                       board.line_history(port, line)));
+    end
+  endtask
 
   // ==========================================================================
   // age_flush
