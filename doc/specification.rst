@@ -727,7 +727,7 @@ all ports     12 ns (shift)           the top's 10 ns outside its pins, plus 2 n
 The four partitions stand in a row along the south edge, and the top logic
 fills a strip along the north edge. The die is derived in the following table
 by the top's floorplan step from the partition outline of section 6.1 (run
-``top-place-2``).
+``top-route-2``).
 
 ==============  ========================  ==============================================================
 Item            Value                     Derivation
@@ -741,18 +741,18 @@ Channels        39.84 um                  the largest whole number of sites with
                                           signal, because all partition pins are on the north and south
                                           edges.
 Core width      4,772.16 um               100.32 + 4 x 1,138.08 + 3 x 39.84
-Strip height    446.04 um                 118 rows, from the cell term below
-Core height     2,120.58 um               45.36 + 1,629.18 + 446.04
+Strip height    457.38 um                 121 rows, from the cell term below
+Core height     2,131.92 um               45.36 + 1,629.18 + 457.38
 Core margin     25.44 um, 26.46 um        25 um rounded up to sites and rows
-Die             4,823.04 x 2,173.50 um    ratio 2.22:1
+Die             4,823.04 x 2,184.84 um    ratio 2.21:1
 ==============  ========================  ==============================================================
 
 The strip is the tallest of three heights. The plan sets a floor of 400 um.
 The cell term, 1.2 x cell area / (0.40 x core width), holds the top's own
-logic at a density of 40% after 20% is added for the clock tree, scan and
-repair, and gives 445.4 um, rounded up to 118 rows. Routing needs far less.
-Global route after placement used 24.4% of the tracks on Metal2 to Metal5
-with no overflow (design review R12).
+logic (724,327 um2 with scan flops) at a density of 40% after 20% is added
+for the clock tree, scan and repair, and gives 455.3 um, rounded up to 121
+rows. Routing needs far less. Global route after the clock tree used 21.9%
+of the tracks on Metal2 to Metal5 with no overflow.
 
 The port buffers of the zone ports stand in the south margin, with each top
 pin directly below the partition pin that it feeds. The fabric master, the
@@ -990,3 +990,23 @@ pipeline   multi-beat segments and the path by which later beats skip match and 
 both       timing, so the bounds of the B latency and of the B-to-release loop are left to the
            ``latency`` and ``barrier`` runs
 =========  =========================================================================================
+
+12 Design freeze
+================
+
+The RTL is frozen at commit ``a6b61d0``, the last commit that changed a file
+under ``rtl/``. A later RTL change needs a reason from a report, a review or a
+failing test, and is recorded with that reason. At the freeze the line and
+branch coverage of the bench is 100% and 99.8% (the sign-off coverage check,
+which CI runs). The floorplan outlines of the two levels are given in the
+following table.
+
+==========  ========================  ==============================================================
+Level       Outline                   Source
+==========  ========================  ==============================================================
+pwb_zone    1,138.08 x 1,629.18 um    die of the partition, section 6.1, core 1,132.32 x 1,621.62 um
+pwb_top     4,823.04 x 2,184.84 um    die of the top, section 6.4, four partitions in a row in R0
+==========  ========================  ==============================================================
+
+Review finding R25 (zero-delay simulation of the ``clk_core`` to ``clk_cfg``
+crossing) is open at the freeze, and its fix would be such a change.

@@ -26,6 +26,7 @@ zone-route-1    pwb_zone  tree, global route   -0.920    -5.41      +0.05      7
 zone-route-2    pwb_zone  tree, global route   -0.584    -2.049     +0.016     0          0      51.6% at floorplan
 top-place-3     pwb_top   placement, repaired  -0.03     -0.13      +0.14      474        n/a    7,059 top scan flops
 top-route-1     pwb_top   detailed route       -1.29     -124       -0.11      0          0      on an earlier placement
+zone-route-3    pwb_zone  GDS, sign-off        +0.009    0          -0.001     0          0      29,994 cells, 58.75% of core
 ==============  ========  ===================  ========  =========  =========  =========  =====  ===========================
 
 Run ``zone-place-2 a`` is the flow of ``zone-place-1`` on the RTL of commit
@@ -37,7 +38,9 @@ of commit ``a6b61d0`` (``zone-route-2``) and the arrangement before it
 (``zone-route-1``); the DRC count of ``zone-route-2`` is its detailed route.
 Run ``top-place-3`` is commit ``581276f``, and ``top-route-1`` an earlier
 placement of the same series with the stages of commit ``47bd558``, where
-the timing figures are those after extraction. "n/r" marks a hold
+the timing figures are those after extraction. Run ``zone-route-3`` is the
+flow of commit ``aac990f`` on the RTL of commit ``a6b61d0``, with the
+figures of the sign-off command (extracted, hold at the fast corner). "n/r" marks a hold
 figure that the run did not report.
 
 2 Records
@@ -58,6 +61,8 @@ figure that the run did not report.
   top within its placed timing target
 * ``top-route-1.rst``: the first pass of the top's scan, trunk, routing and
   GDS stages
+* ``zone-route-3.rst``: the partition's shorter clock tree, its GDS and its
+  first whole sign-off run
 
 3 Pictures
 ----------
@@ -68,4 +73,5 @@ The pictures are written by the flow, not drawn by hand.
 ``pwb_top_place.png`` (cells coloured by unit) from ``flow/pwb_top/place_map.py``
 on run ``top-place-3``. ``pwb_zone_cts_overflow.png`` shows the overflow of
 ``zone-route-1`` after the tree, from the same script as the partition's
-other pictures.
+other pictures. ``pwb_zone_route.png`` is the routed partition of run
+``zone-route-3``, from ``make zone-route-image``.

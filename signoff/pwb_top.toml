@@ -88,3 +88,20 @@ reason = "the top chains are stitched by the flow after placement"
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "scan lockup latches, transparent while the clock is low"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# In capture the test muxes pass both reset pins straight to every flop.
+# The tester changes them only with the clocks stopped.
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["capture"]
+reason = "test-mode reset bypass, changed by the tester only with the clocks stopped"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["func", "mbist"]
+reason = "asserted asynchronously and released through two-stage synchronizers on clk_core"
