@@ -307,9 +307,10 @@ one.
        clocks at the shift period), is constrained at both levels, repaired
        by the flow and signed off.
      - sign-off timing in ``capture`` at both levels and corners
-     - open, because the first top route misses hold by 0.11 ns at the fast
-       corner and the test-mode reset bound, and the partition has not been
-       signed off in this mode
+     - open. The top meets setup and hold in ``capture`` at every corner
+       (run ``top-route-2``). The partition misses hold by 1.2 ps at the fast
+       corner on one scan input in every mode, ``capture`` included (run
+       ``zone-route-3``)
    * - R25
      - ``clk_cfg`` is a register output, so in zero-delay simulation the
        ``clk_cfg`` flops sample ``clk_core`` registers after those have

@@ -812,8 +812,12 @@ skew over both levels                   0.7 ns    every flop and macro pin of th
                                                   partitions
 ======================================  ========  ======================================================
 
-The insertion of each sink of both levels is kept between 3.9 and 4.6 ns,
-which meets both limits. The ``clk_cfg`` tree starts at the mux output in the
+The insertion of each sink of both levels is planned between 3.9 and 4.6
+ns, which meets both limits. The routed design does not meet that plan. At
+the slow corner, extracted and flat (run ``top-route-2``), the trunk takes
+2.8 ns to its last buffer and the partition tree 1.8 to 2.4 ns, so partition
+sinks lie between 4.66 and 5.55 ns and top flops reach 5.07 ns. The
+``clk_cfg`` divider's own clock pin is tapped early by design, at 2.82 ns. The ``clk_cfg`` tree starts at the mux output in the
 strip and is built into the same window, because paths between the two clocks
 are timed as synchronous. The top is timed with the clock latency of the
 partition from its timing view, and the project's flat timing checks the two

@@ -106,7 +106,9 @@ endef
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-top-scan:
+# The placement carries the partition's LEF, so it is rebuilt first when
+# the views change, unless FINISH_SOURCE names a frozen copy.
+top-scan: $(if $(filter $(TOP_BUILD),$(FINISH_SOURCE)),top-place)
 	$(call finish_stage,scan,$(FINISH_SOURCE_RESULTS)/3_6_place_repair_timing.odb constraints/pwb_top/flow.sdc \
 	    flow/pwb_top/scan_stitch.tcl flow/pwb_top/scan_chains.tcl $(addprefix $(FINISH_VIEWS)/,pwb_zone.lef pwb_zone_slow.lib pwb_zone_fast.lib), \
 	  $(FINISH_RESULTS)/3_place.odb, \

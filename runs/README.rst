@@ -27,6 +27,7 @@ zone-route-2    pwb_zone  tree, global route   -0.584    -2.049     +0.016     0
 top-place-3     pwb_top   placement, repaired  -0.03     -0.13      +0.14      474        n/a    7,059 top scan flops
 top-route-1     pwb_top   detailed route       -1.29     -124       -0.11      0          0      on an earlier placement
 zone-route-3    pwb_zone  GDS, sign-off        +0.009    0          -0.001     0          0      29,994 cells, 58.75% of core
+top-route-2     pwb_top   GDS, sign-off        -1.42     -205       met        0          0      die 4,823.04 x 2,184.84 um
 ==============  ========  ===================  ========  =========  =========  =========  =====  ===========================
 
 Run ``zone-place-2 a`` is the flow of ``zone-place-1`` on the RTL of commit
@@ -40,7 +41,10 @@ Run ``top-place-3`` is commit ``581276f``, and ``top-route-1`` an earlier
 placement of the same series with the stages of commit ``47bd558``, where
 the timing figures are those after extraction. Run ``zone-route-3`` is the
 flow of commit ``aac990f`` on the RTL of commit ``a6b61d0``, with the
-figures of the sign-off command (extracted, hold at the fast corner). "n/r" marks a hold
+figures of the sign-off command (extracted, hold at the fast corner), and
+run ``top-route-2`` the flow of commits ``eaaaf13`` to ``f6f701d`` on the
+views of ``zone-route-3``, with the sign-off command's figures; it found no
+hold miss at any corner. "n/r" marks a hold
 figure that the run did not report.
 
 2 Records
@@ -63,6 +67,8 @@ figure that the run did not report.
   GDS stages
 * ``zone-route-3.rst``: the partition's shorter clock tree, its GDS and its
   first whole sign-off run
+* ``top-route-2.rst``: the top on the routed partition's views, its GDS and
+  its first whole sign-off run
 
 3 Pictures
 ----------
@@ -74,4 +80,6 @@ The pictures are written by the flow, not drawn by hand.
 on run ``top-place-3``. ``pwb_zone_cts_overflow.png`` shows the overflow of
 ``zone-route-1`` after the tree, from the same script as the partition's
 other pictures. ``pwb_zone_route.png`` is the routed partition of run
-``zone-route-3``, from ``make zone-route-image``.
+``zone-route-3``, from ``make zone-route-image``, and ``pwb_top_route.png``
+the routed top of run ``top-route-2``, from the final report of the flow
+(reduced to 1,200 pixels wide).

@@ -36,12 +36,13 @@ proc microns {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# Area of the standard cells whose centre lies in a box, and the box's area
+# Area of the standard cells whose centre lies in a box. Filler is left
+# out, so that a routed database reads as its placement.
 proc cell_area_in {block left low right high} {
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![$inst isPlaced]} continue
+    if {[$master isBlock] || ![$inst isPlaced] || [$master getType] eq "CORE_SPACER"} continue
     set box [$inst getBBox]
     set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
