@@ -44,11 +44,17 @@ The sign-off checks that fail are listed below, with their worst item.
    FAIL  ir          VDD 1.6036 % (at most 1.12), 19.2 mV at u_zone2
    FAIL  macros      lef/pwb_zone: obstructions on Metal1 to Metal5 differ from the LEF the layout was made with
    FAIL  structure   37 constant outputs and 31 unread inputs not listed
+   FAIL  drc         32 of 'topmetal2_pin_Offgrid' at (1436.91, 2.46) and 31 more
    FAIL  gatesim     every run fails from the second random start
+   FAIL  levels      the partition's run says FAIL
 
 Placement, grid, crossings, equivalence, the RTL check, the bench, routing,
 LVS (the partition as a black box, passed in its own run), clocks, hold in
-every mode and corner, power and the SDC checks pass.
+every mode and corner (+0.024 ns at worst), power (259 mW at merge_stress)
+and the SDC checks pass. The run took 63 minutes at 8 threads, most of it in
+DRC. The constant outputs and unread inputs are now listed with their
+reasons, and a run of the structure check alone passes; the other failures
+stand.
 
 3 Causes
 --------
@@ -77,6 +83,9 @@ their WLAST alignment and the drain FIFO overflow assertion of ``u_zone3``
 fires, after the bench's six-cycle reset. The cause is not found yet. The
 partition's own run of the same bench, with the top as RTL, passes from
 every start.
+
+The DRC finding is the top's own supply pins on TopMetal2, whose shapes are
+not snapped to the 5 nm drawing grid.
 
 4 Not checked
 -------------

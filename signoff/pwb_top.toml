@@ -105,3 +105,43 @@ scheme = "reset"
 from   = ["rst_core_n", "rst_cfg_n"]
 modes  = ["func", "mbist"]
 reason = "asserted asynchronously and released through two-stage synchronizers on clk_core"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "the AXI4-Lite port answers only OKAY or SLVERR"
+
+[[allow]]
+what   = "constant_output"
+names  = ["cfg_rdata[21]", "cfg_rdata[23]", "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]",
+          "cfg_rdata[27]", "cfg_rdata[29]", "cfg_rdata[31]"]
+reason = "no register has these bits, and the ID value holds 0 in them"
+
+[[allow]]
+what   = "constant_output"
+names  = ["fab_awlen", "fab_awsize", "fab_awburst", "fab_awaddr[0]", "fab_awaddr[1]", "fab_awaddr[2]",
+          "fab_awaddr[3]", "fab_awaddr[4]", "fab_awaddr[5]"]
+reason = "every fabric write is one 64-byte line, an aligned INCR burst of four 16-byte beats"
+
+[[allow]]
+what   = "constant_output"
+names  = ["fab_arburst", "fab_arlen[3]", "fab_arlen[4]", "fab_arlen[5]", "fab_arlen[6]", "fab_arlen[7]",
+          "fab_arsize[2]"]
+reason = "read pieces are INCR bursts of at most 8 beats of at most 8 bytes"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]"]
+reason = "the registers are addressed by word"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]",
+          "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]",
+          "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]",
+          "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]",
+          "cfg_wstrb[1]", "cfg_wstrb[2]", "cfg_wstrb[3]"]
+reason = "every writable field is in byte 0"

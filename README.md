@@ -39,7 +39,7 @@ commit they used; the bench figures come from `make ci` at commit `f6f701d`.
 | Channels between partitions | at most 40 um | 39.84 um | top floorplan step |
 | Top outline | about 2:1 | 4,823.04 x 2,184.84 um (2.21:1) | top-route-2 |
 | Global-route overflow before detailed routing | 0 | 0 at both levels | zone-route-3, top-route-2 |
-| DRC, LVS, routing | clean | partition clean; top DRC_TOP | both runs |
+| DRC, LVS, routing | clean | partition clean; top LVS and routing clean, 32 off-grid TopMetal2 pin shapes (open) | both runs |
 | Antennas | none | partition none; top one clock net at 233.7 (open) | both runs |
 | Static IR drop at the workload's power | partition 0.48%, top 1.12% | 0.29%, 1.60% (open) | both runs |
 | Clock insertion delay | at most 5.1 ns | 5.554 ns at partition sinks, top flops up to 5.07 ns (open) | own flat clock check, top-route-2 |
@@ -47,7 +47,7 @@ commit they used; the bench figures come from `make ci` at commit `f6f701d`.
 | IR drop at 1.25 x peak power | 2% per rail, both levels | 2.26% VDD, 2.29% VSS (open) | own IR check |
 | Grid current density | under 70% of the LEF limits | partition 58.6%; top Metal1 rails 95.2% (open) | own current-density check |
 | Scan, reset and MBIST on the final netlists | chains shift, no unknown control output, 20 macros pass | 16 chains of 1,862 to 1,865 flops shift; reset and MBIST pass | `make gatesim` |
-| Cells, top's own logic | 30,000 | 50,018 synthesized | sign-off size |
+| Cells, top's own logic | 30,000, with 1.5 times allowed | 38,622 logic cells (50,014 synthesized) | sign-off size |
 | Macros | 20 | 20 | both flows |
 
 ## What is closed and what is open
@@ -100,8 +100,11 @@ Open:
 - the top layout keeps the LEF of an earlier partition route (the flow now
   rebuilds the placement when the views change), the strip's planned
   density is 40.1% against 40%, and repair left cells in two channels;
-- 37 constant outputs and 31 unread inputs of the top are not yet listed
-  with their reasons in the sign-off configuration;
+- 32 TopMetal2 supply pin shapes of the top lie off the 5 nm drawing grid
+  (the only DRC finding; density was not checked);
+- the top's 37 constant outputs and 31 unread inputs were not listed at its
+  whole run; they are now listed with their reasons, and a run of the
+  structure check alone passes;
 - mutants: 24 of 30 at the top and 25 of 30 in the partition, against 26;
 - review finding R25 stays open, and capture mode (R24) closes at the top
   but not yet in the partition, where the 1.2 ps hold miss is also a capture
