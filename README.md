@@ -12,8 +12,9 @@ with five SRAM macros each, and the top `pwb_top`.
 
 The design is **not signed off**. Both levels are routed to GDS, the top
 with the partition's layout inside, and each has had one whole sign-off run.
-The RTL is frozen at commit `a6b61d0`. The misses that remain are listed
-below and in `signoff/pending`.
+The RTL is frozen at commit `a6b61d0`, with the partition outline at
+1,138.08 x 1,629.18 um and the top's die at 4,823.04 x 2,184.84 um. The
+misses that remain are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -106,6 +107,8 @@ Open:
   whole run; they are now listed with their reasons, and a run of the
   structure check alone passes;
 - mutants: 24 of 30 at the top and 25 of 30 in the partition, against 26;
+- `make signoff` has not yet run as one command from a clean checkout; the
+  figures above come from its stages run one by one;
 - review finding R25 stays open, and capture mode (R24) closes at the top
   but not yet in the partition, where the 1.2 ps hold miss is also a capture
   path.
