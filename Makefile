@@ -32,6 +32,7 @@ include flow/handoff.mk
 include tb/probes.mk
 include scripts/own_checks.mk
 include scripts/gatesim/gatesim.mk
+include scripts/results.mk
 
 # ----------------------------------------------------------------------------
 # Early sign-off of constraints and taps

@@ -297,6 +297,13 @@ gate-level run of this sequence on the final netlists is part of
 ``make gatesim``, which also plants one stuck read data bit at one macro and
 requires ``MBIST_FAIL`` to name that macro alone.
 
+8.4 Gate-level results
+----------------------
+
+.. include:: results_tables.rst
+   :start-after: .. results-test-begin
+   :end-before: .. results-test-end
+
 9 The partition as a hard block
 ===============================
 

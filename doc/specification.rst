@@ -984,6 +984,13 @@ This grid, five taps           0.93%       0.91%       98%, 110%
 This grid, ten taps            0.48%       0.45%       37%, 41%
 =============================  ==========  ==========  ===============================
 
+8.2 Grid at 1.25 times the peak power
+-------------------------------------
+
+.. include:: results_tables.rst
+   :start-after: .. results-grid-begin
+   :end-before: .. results-grid-end
+
 9 Test structure
 ================
 
