@@ -43,21 +43,21 @@ balance the clock at the zone DMA engines and at the fabric's port to that
 arrival. The figures of the routed design are given in the following table
 (slow corner).
 
-==========================================  ================  ==================================
-Figure                                      Value             Run
-==========================================  ================  ==================================
-Partition sinks from its clock pin          1.47 to 2.01 ns   zone-route-4, extracted
-Partition mean latency from its clock pin   1.89 ns           zone-route-5, extracted
-Partition sinks, flat                       3.996 to 4.951 ns top-route-3 and zone-route-5,
-                                                              extracted, flat clock check
-Top clk_core flops, flat                    up to 4.680 ns    top-route-3, extracted, flat
-                                                              clock check
-clk_cfg flops, flat                         4.113 to 4.159 ns top-route-3, flat clock check
-clk_cfg divider clock pin                   3.031 ns          top-route-3, extracted, flat
-                                                              clock check
-Skew over both levels, with the divider     1.920 ns          top-route-3 and zone-route-5,
-                                                              extracted, flat clock check
-==========================================  ================  ==================================
+==========================================  =================  ==================================
+Figure                                      Value              Run
+==========================================  =================  ==================================
+Partition sinks from its clock pin          1.47 to 2.01 ns    zone-route-4, extracted
+Partition mean latency from its clock pin   1.89 ns            zone-route-5, extracted
+Partition sinks, flat                       3.996 to 4.951 ns  top-route-3 and zone-route-5,
+                                                               extracted, flat clock check
+Top clk_core flops, flat                    up to 4.680 ns     top-route-3, extracted, flat
+                                                               clock check
+clk_cfg flops, flat                         4.113 to 4.159 ns  top-route-3, flat clock check
+clk_cfg divider clock pin                   3.031 ns           top-route-3, extracted, flat
+                                                               clock check
+Skew over both levels, with the divider     1.920 ns           top-route-3 and zone-route-5,
+                                                               extracted, flat clock check
+==========================================  =================  ==================================
 
 The divider's clock pin is tapped early by design. Skew is over its limit in
 the routed design (section 11), so the SoC balance is set from the closing
@@ -215,7 +215,10 @@ The block draws 260.9 mW at the peak workload (``merge_stress``, typical
 corner), which counts each partition at the 42.7 mW of its own run (runs
 ``top-route-3`` and ``zone-route-5``). That is 217 mA per rail at 1.20 V and
 272 mA at 1.25 times the workload's power, a mean of 22 mA and 27 mA per
-tap. The split between the taps was not measured on the routed design.
+tap. The current of each tap on the routed design at 1.25 times the
+workload's power is given in section 8.2 of the specification (run
+``top-route-3``). The north taps carry 26.4 to 40.4 mA each on either rail,
+and the south taps at most 4.0 mA.
 
 7.3 IR budget
 -------------
@@ -233,8 +236,11 @@ Partition   0.6%                  0.48%                       0.13% (zone-route-
 ==========  ====================  ==========================  ==================
 
 The summed drop at 1.25 times the workload's power and the DC current
-density of each grid layer are reported by the project's own checks
-(``make own-checks``) and listed with the open items.
+density of each grid layer and via are given in section 8.2 of the
+specification, from the project's checks (``make own-checks``) on runs
+``top-route-3`` and ``zone-route-5``. Both pass. The summed drop is 0.603%
+on VDD and 0.596% on VSS against 2%, and the most loaded shape, a Metal1
+rail of the top, carries 30.7% of the LEF limit against 70%.
 
 8 Test
 ======

@@ -137,7 +137,7 @@ section 7 of the interface specification.
 ==========  ====================================  ======================================================
 Reset       Synchronizers                         Resets
 ==========  ====================================  ======================================================
-rst_core_n  u_clocks/u_core_reset_sync, then one   the clk_core domain: partitions, arbiter, tracker,
+rst_core_n  u_clocks/u_core_reset_sync, then one  the clk_core domain: partitions, arbiter, tracker,
             register stage in each top unit, and  epochs, barrier, read routing, MBIST control and
             one synchronizer in each partition    status, sticky error bits, ERR_ID and irq
             on its rst_core_n pin
@@ -762,7 +762,7 @@ all ports     12 ns (shift)           the top's 10 ns outside its pins, plus 2 n
 The four partitions stand in a row along the south edge, and the top logic
 fills a strip along the north edge. The die is derived in the following table
 by the top's floorplan step from the partition outline of section 6.1 (run
-``top-route-2``).
+``top-route-3``).
 
 ==============  ========================  ==============================================================
 Item            Value                     Derivation
@@ -776,18 +776,28 @@ Channels        39.84 um                  the largest whole number of sites with
                                           signal, because all partition pins are on the north and south
                                           edges.
 Core width      4,772.16 um               100.32 + 4 x 1,138.08 + 3 x 39.84
-Strip height    457.38 um                 121 rows, from the cell term below
+Strip height    457.38 um                 121 rows, the frozen outline, which binds the cell term below
 Core height     2,131.92 um               45.36 + 1,629.18 + 457.38
 Core margin     25.44 um, 26.46 um        25 um rounded up to sites and rows
 Die             4,823.04 x 2,184.84 um    ratio 2.21:1
 ==============  ========================  ==============================================================
 
-The strip is the tallest of three heights. The plan sets a floor of 400 um.
-The cell term, 1.2 x cell area / (0.40 x core width), holds the top's own
-logic (724,327 um2 with scan flops) at a density of 40% after 20% is added
-for the clock tree, scan and repair, and gives 455.3 um, rounded up to 121
-rows. Routing needs far less. Global route after the clock tree used 21.9%
-of the tracks on Metal2 to Metal5 with no overflow.
+The strip height is the larger of a floor of 400 um, set for the
+partition-bus wires (design review R12), and a cell term, rounded up to whole
+rows. It is then held to the 121 rows (457.38 um) of the frozen outline,
+because the die area is a sign-off goal. The cell term is 1.2 x cell area /
+(0.40 x core width), which places the top's own cells at a density of 40%
+after 20% is added for the clock tree and timing repair. The cell area is
+taken as the floorplan leaves it, with the synthesis buffers removed and
+every flop counted at the size of its scan flop.
+
+In run ``top-route-3`` the cell term exceeds the outline, so the outline
+binds. The top floorplan check of the project reads 34.1% of the strip at the
+floorplan and 40.9% with the 20% growth, which would need a strip of about
+468 um at 40%. The 40% planning figure is therefore missed at the frozen
+outline. The limit is kept, and the miss stays open. Routing needs far less
+than the cells. Global route after the clock tree used 21.9% of the tracks on
+Metal2 to Metal5 with no overflow (run ``top-route-2``, on the same strip).
 
 The port buffers of the zone ports stand in the south margin, with each top
 pin directly below the partition pin that it feeds. The fabric master, the
