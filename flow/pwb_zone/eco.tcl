@@ -9,6 +9,7 @@
 # extracts writes the database, and the repair reads the SPEF instead.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [file dirname [file normalize [info script]]]] eco_common.tcl]
 set step $::env(ZONE_ECO_STEP)
 set spef_before $::env(RESULTS_DIR)/5_eco_before.spef
 set spef_after  $::env(RESULTS_DIR)/5_eco_after.spef
@@ -17,7 +18,7 @@ proc extract_to {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
+  read_corner_spefs $spef
 }
 
 # Antenna diodes leave the netlist while fanout is judged, because the
@@ -150,7 +151,8 @@ if {$step eq "after"} {
 # ----------------------------------------------------------------------------
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) { read_spef -corner $corner $spef_before }
+read_corner_spefs $spef_before
+scale_layer_rc $::env(LAYER_PARASITICS_FILE)
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
@@ -189,6 +191,7 @@ if {$limit ne ""} { set diodes [detach_diodes $limit] }
 # repair_design cannot rebuild a routed net from its wires (RSZ-0074), so it
 # buffers on Steiner trees of the placement. repair_timing takes the
 # extracted loads of a routed design by itself.
+foreach port [unbuffered_ports] { buffer_port $port sg13g2_buf_2 }
 est::set_parasitics_src placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ZONE_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
