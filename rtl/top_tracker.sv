@@ -82,14 +82,14 @@ module top_tracker #(
   // --------------------------------------------------------------------------
   // B port registers
   // --------------------------------------------------------------------------
-  // The ID is also registered decoded, port and line one-hot, so that the
-  // entry read is an AND-OR of registers. A line of LINES or above decodes
-  // to no line.
+  // The ID is also registered decoded, one-hot over port and line, so that
+  // the entry read is an AND-OR of registers. Each port has its own line
+  // bits, which load only that port's entries. A line of LINES or above
+  // decodes to no line.
   logic              b_valid_q;
   logic [7:0]        b_id_q;
   logic [1:0]        b_resp_q;
-  logic [3:0]        b_port_hot_q;
-  logic [LINES-1:0]  b_line_hot_q;
+  logic [3:0][LINES-1:0] b_line_hot_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -97,16 +97,16 @@ module top_tracker #(
       b_valid_q    <= 1'b0;
       b_id_q       <= '0;
       b_resp_q     <= '0;
-      b_port_hot_q <= '0;
       b_line_hot_q <= '0;
     end else begin
       fab_bready   <= 1'b1;
       b_valid_q    <= fab_bvalid & fab_bready;
       b_id_q       <= fab_bid;
       b_resp_q     <= fab_bresp;
-      b_port_hot_q <= 4'b0001 << fab_bid[7:6];
-      for (int l = 0; l < LINES; l++) begin
-        b_line_hot_q[l] <= (fab_bid[5:0] == 6'(l));
+      for (int p = 0; p < 4; p++) begin
+        for (int l = 0; l < LINES; l++) begin
+          b_line_hot_q[p][l] <= (fab_bid == {2'(p), 6'(l)});
+        end
       end
     end
   end
@@ -165,7 +165,7 @@ module top_tracker #(
 
           if (aw_sent_q && aw_id_q == {2'(p), 6'(l)}) begin
             valid_q <= 1'b1;
-          end else if (b_valid_q && b_port_hot_q[p] && b_line_hot_q[l]) begin
+          end else if (b_valid_q && b_line_hot_q[p][l]) begin
             valid_q <= 1'b0;
           end
         end
@@ -194,13 +194,13 @@ module top_tracker #(
       read_id[p]    = '0;
       read_epoch[p] = '0;
       for (int l = 0; l < LINES; l++) begin
-        if (b_line_hot_q[l]) begin
+        if (b_line_hot_q[p][l]) begin
           read_valid[p] = read_valid[p] | entry_valid[p][l];
           read_id[p]    = read_id[p]    | entry_id[p][l];
           read_epoch[p] = read_epoch[p] | entry_epoch[p][l];
         end
       end
-      read_done[p] = b_valid_q & b_port_hot_q[p] & read_valid[p];
+      read_done[p] = b_valid_q & read_valid[p];
     end
   end
 
@@ -280,7 +280,7 @@ module top_tracker #(
       done_line     <= b_id_q[5:0];
       cpl_line      <= done_line;
       error_resp    <= b_valid_q & (b_resp_q != 2'b00);
-      error_unknown <= b_valid_q & ((b_port_hot_q & read_valid) == 4'd0);
+      error_unknown <= b_valid_q & (read_valid == 4'd0);
       error_id      <= b_id_q;
     end
   end
