@@ -16,8 +16,9 @@ TOP_RTL        ?= $(filter-out rtl/pwb_zone.sv rtl/zone_%.sv rtl/pwb_sram_%.sv,$
 TOP_SDC        ?= $(firstword $(wildcard constraints/pwb_top/flow.sdc) $(TOP_BUILD)/func.sdc)
 
 # Per-layer RC of the estimates, fitted to extraction and shared with the
-# partition, or the platform's own until that file exists
-TOP_LAYER_RC   ?= $(firstword $(wildcard $(CURDIR)/flow/layer_rc.tcl) $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl)
+# partition, scaled per corner at the top
+TOP_LAYER_RC   ?= $(CURDIR)/flow/pwb_top/layer_rc.tcl
+TOP_LAYER_RC_FILES = $(TOP_LAYER_RC) $(CURDIR)/flow/layer_rc.tcl $(CURDIR)/flow/eco_common.tcl
 
 # ----------------------------------------------------------------------------
 # Partition abstract
@@ -101,7 +102,7 @@ top-floorplan: top-synth
 
 # Placement ends with ORFS's optional timing repair (3_6).
 top-place: top-floorplan
-	$(call top_stage,place,$(TOP_STAMPS)/floorplan $(TOP_CONFIG) $(TOP_HOOKS) $(TOP_SDC) $(TOP_LAYER_RC), \
+	$(call top_stage,place,$(TOP_STAMPS)/floorplan $(TOP_CONFIG) $(TOP_HOOKS) $(TOP_SDC) $(TOP_LAYER_RC_FILES), \
 	  $(TOP_PLACED_ODB), \
 	  $(TOP_ORFS) do-place && \
 	  $(TOP_ORFS) do-3_6_place_repair_timing && \

@@ -183,7 +183,7 @@ top-route: top-grt
 # Repair at global route does not see the extracted loads of long nets.
 top-eco: top-route
 	$(call finish_stage,eco,$(FINISH_STAMPS)/drt flow/pwb_top/eco.tcl flow/pwb_top/keep_out.tcl \
-	    flow/pwb_top/route_layers.tcl $(TOP_LAYER_RC), \
+	    flow/pwb_top/route_layers.tcl $(TOP_LAYER_RC_FILES), \
 	  $(FINISH_RESULTS)/5_4_eco.odb, \
 	  rm -f $(FINISH_RESULTS)/5_4_* $(FINISH_RESULTS)/6_* && \
 	  cp $(FINISH_RESULTS)/5_route.sdc $(FINISH_RESULTS)/5_4_eco.sdc && \

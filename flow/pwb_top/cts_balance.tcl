@@ -120,3 +120,54 @@ proc report_clock_balance {} {
     [llength $values] [lindex $values 0] [expr {$sum / max(1, [llength $values])}] [lindex $values end] \
     [expr {[lindex $values end] - [lindex $values 0]}]]
 }
+
+# Pads the taps up to the latest one, with the parasitics refreshed by the
+# given command between rounds. The divider's tap is left out where the
+# timer keeps clk_cfg's source latency from before the padding. Every register of the top and every one
+# inside a partition should see the clock at the same time, and a
+# partition's registers lie behind its pin by its view's latency.
+proc balance_taps {rounds update {divider 1}} {
+  set block [ord::get_db_block]
+  set zone_latency [zone_clock_latency $::env(TOP_ZONE_SLOW_LIB)]
+  utl::report [format "Partition clock latency from its view: %.3f ns" $zone_latency]
+
+  set zone_taps {}
+  set register_taps {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match clock_tap_u_zone* $name]} { lappend zone_taps $inst }
+    if {[string match clock_tap_column* $name] || $name eq "clock_tap_margin"} { lappend register_taps $inst }
+  }
+  set divider_tap [$block findInst clock_tap_divider]
+  set cfg_net [[[$block findInst u_clocks.u_cfg_clock_mux.u_cell] findITerm X] getNet]
+
+  for {set round 0} {$round < $rounds} {incr round} {
+    set measured [dict create]
+    foreach tap $zone_taps {
+      set pin [lsearch -inline [tree_sinks [[$tap findITerm X] getNet]] u_zone*/clk_core]
+      dict set measured [$tap getName] [expr {[clock_arrival $pin] + $zone_latency}]
+    }
+    foreach tap $register_taps {
+      dict set measured [$tap getName] [mean_arrival [tree_sinks [[$tap findITerm X] getNet]]]
+    }
+    if {$divider} {
+      dict set measured [$divider_tap getName] [mean_arrival [tree_sinks $cfg_net]]
+    }
+
+    # The target is the latest tap of the first round. It moves only when a
+    # tap overshoots it by more than the tolerance, so that rounds converge.
+    dict for {name value} $measured {
+      if {$round == 0 && (![info exists target] || $value > $target)} { set target $value }
+      if {$round > 0 && $value > $target + 0.1} { set target $value }
+    }
+    set report [format "Tap balance round %d, target %.3f ns:" $round $target]
+    set changed 0
+    dict for {name value} $measured {
+      append report [format " %s %+.3f" [string range $name 10 end] [expr {$value - $target}]]
+      if {[pad_clock_tap [$block findInst $name] [expr {$target - $value}]]} { set changed 1 }
+    }
+    utl::report $report
+    if {!$changed} break
+    eval $update
+  }
+}

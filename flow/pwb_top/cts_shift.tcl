@@ -15,7 +15,9 @@ estimate_parasitics -placement
 
 report_checks -path_delay max -group_path_count 4 -format end
 repair_design_helper
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+# The routed bypass came 0.4 to 0.6 ns slower than this estimate on the
+# way to u_zone3, so these paths keep 0.6 ns in hand.
+repair_timing -setup -setup_margin 0.6 -verbose
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

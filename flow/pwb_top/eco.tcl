@@ -6,14 +6,14 @@
 # repaired database reads the extraction of the one before it.
 
 source $::env(TOP_HOOKS_DIR)/keep_out.tcl
+source $::env(TOP_HOOKS_DIR)/cts_balance.tcl
+source [file join [file dirname $::env(TOP_HOOKS_DIR)] eco_common.tcl]
 source $::env(SCRIPTS_DIR)/load.tcl
 set step    $::env(TOP_ECO_STEP)
 set reports $::env(REPORTS_DIR)
 
 proc read_extraction { spef } {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+  read_corner_spefs $spef
   set_propagated_clock [all_clocks]
 
   # With both corners loaded, clk_cfg takes the slow corner's latency up to
@@ -97,6 +97,7 @@ if { $step eq "after" } {
 # ----------------------------------------------------------------------------
 load_design 5_route.odb 5_route.sdc
 read_extraction $::env(RESULTS_DIR)/5_4_eco_before.spef
+scale_layer_rc [file join [file dirname $::env(TOP_HOOKS_DIR)] layer_rc.tcl]
 source $::env(TOP_HOOKS_DIR)/route_layers.tcl
 set block [ord::get_db_block]
 
@@ -132,6 +133,13 @@ global_route -start_incremental
 # repaired here, not the flow's share of them, with 50 ps kept for the
 # wires that are laid again.
 est::set_parasitics_src placement
+
+# The taps were balanced on the placement estimate, and arrived up to
+# 0.4 ns apart once extracted. Early taps get more delay cells here, from
+# the extracted arrivals. The divider keeps its padding from the tree,
+# since this session's timer does not move clk_cfg after a change ahead
+# of the divider, and a trial padded it by 0.9 ns in three rounds.
+balance_taps 3 {} 0
 repair_design_helper
 repair_timing_helper -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
 repair_timing_helper -hold

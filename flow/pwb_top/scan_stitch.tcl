@@ -82,6 +82,21 @@ if {$cfg_mux eq "NULL"} { error "test clock mux u_clocks.u_cfg_clock_mux.u_cell 
 set cfg_root [[$cfg_mux findITerm X] getNet]
 set core_root [[$block findBTerm clk_core] getNet]
 
+# The clk_cfg divider stays off the chains, so that its early clock pin
+# launches data to no other register. In shift it holds its own state.
+set clock_sources {}
+foreach iterm [$cfg_mux getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+  foreach load [[$iterm getNet] getITerms] {
+    set inst [$load getInst]
+    if {[$load isOutputSignal] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} { lappend clock_sources $inst }
+  }
+}
+foreach inst $clock_sources {
+  set flops [lsearch -all -inline -not -exact $flops $inst]
+  utl::report "Scan chains leave out [$inst getName], the source of clk_cfg"
+}
+
 proc clock_root {net} {
   for {set level 0} {$level < 32} {incr level} {
     set driver "NULL"
@@ -212,6 +227,13 @@ proc lockup {block name data_net clock_net target_inst} {
   scan_place $latch $x $y
   scan_place $tie $x $y
   return $out_net
+}
+
+foreach inst $clock_sources {
+  scan_release [$inst findITerm SCE]
+  scan_release [$inst findITerm SCD]
+  [$inst findITerm SCE] connect $enable_net
+  [$inst findITerm SCD] connect [scan_output_net $inst]
 }
 
 set lockups 0
