@@ -20,16 +20,16 @@ pwb_zone,bench_b_latency_max_cycles,4
 pwb_zone,bench_fabric_beat_pct,100
 pwb_zone,bench_stress_begin_ns,214
 pwb_zone,bench_stress_end_ns,41309
-pwb_zone,cell_area_um2,636178
+pwb_zone,cell_area_um2,632982
 pwb_zone,core_area_um2,1.83619e+06
 pwb_zone,die_area_um2,1.85414e+06
-pwb_zone,excepted_endpoints,22748
+pwb_zone,excepted_endpoints,22852
 pwb_zone,exceptions,18
-pwb_zone,hold_slack_ns,0.033069
+pwb_zone,hold_slack_ns,0.029707
 pwb_zone,max_delays_ns,5
 pwb_zone,period_ns,7.142
-pwb_zone,power_mw,42.6665
-pwb_zone,setup_slack_ns,0.003766
-pwb_zone,synth_cells,22716
-pwb_zone,timed_endpoints,72245
-pwb_zone,wire_length_um,2.58304e+06
+pwb_zone,power_mw,42.7149
+pwb_zone,setup_slack_ns,0.136135
+pwb_zone,synth_cells,22814
+pwb_zone,timed_endpoints,72536
+pwb_zone,wire_length_um,2.54893e+06
