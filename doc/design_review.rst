@@ -481,8 +481,9 @@ bench run that covers each one.
        than OKAY, EXOKAY included, sets write_error. Zone BRESP is SLVERR for
        FIXED and reserved-type writes.
      - IS 1, 9, RM 2.6
-     - ``errors`` (FIXED, B error), ``review_order`` (BRESP 01, 10 and 11).
-       RRESP codes and the reserved-type write: bench case to be written
+     - ``errors`` (FIXED, B error), ``review_order`` (BRESP 01, 10 and 11,
+       RRESP 00 to 11 on both pieces of a read with nothing recorded, and a
+       reserved-type write to an open line of its ID)
    * - I16
      - Error clear window and irq timing
      - A bit and irq are set at edge k + 2 after the fabric handshake. A bit
@@ -557,8 +558,10 @@ bench run that covers each one.
      - Lower inputs first after reset (zones 0, 2, 1, 3), AR round robin from
        port 0. At most 3 lines or 3 pieces of other ports ahead.
      - IS 5.1, 5.2
-     - ``review_lines`` (first grants after a reset). The bound of 3: bench
-       case to be written
+     - ``review_lines`` (first grants after a reset, and the bound of 3 for
+       zones 0 and 3 against full traffic of the other ports, counted for a
+       line from edge a + AGE_LIMIT + 16 and for a piece from the edge of a
+       lone read's fabric AR)
    * - I26
      - Throughput window
      - Starts 300 cycles after the first fabric W handshake.
@@ -572,8 +575,9 @@ bench run that covers each one.
      - IS 4.5, 8
      - ``errors`` (AWSIZE above 3, FIXED), reference model case
        ``model_illegal``, ``review_lines`` (INCR write across 4 KB, read
-       behind a FIXED write of its ID). WLAST and the read across 4 KB:
-       bench case to be written
+       behind a FIXED write of its ID, INCR read across 4 KB, and WLAST one
+       beat early then one beat late, with the beats counted from AWLEN and
+       the design's assertions held off for those two bursts)
 
 2.2 Faults found
 ----------------

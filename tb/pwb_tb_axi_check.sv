@@ -71,6 +71,9 @@ module pwb_tb_axi_check #(
   int                 cycles_out_of_reset;
   bit                 ready_reported = 0;
 
+  // bursts whose WLAST may disagree with AWLEN, for a case that sends them
+  int                 wlast_waived = 0;
+
   function automatic void clear();
     aw_waiting = 0;
     w_waiting  = 0;
@@ -164,8 +167,12 @@ module pwb_tb_axi_check #(
       if (aw_lens.size() != 0 && w_bursts.size() == 0 && w_count > int'(aw_lens[0]) + 1)
         fail($sformatf("%s: more W beats than AWLEN %0d without WLAST", NAME, aw_lens[0]));
       while (aw_lens.size() != 0 && w_bursts.size() != 0) begin
-        if (w_bursts[0] != int'(aw_lens[0]) + 1)
-          fail($sformatf("%s: WLAST after %0d beats, AWLEN %0d", NAME, w_bursts[0], aw_lens[0]));
+        if (w_bursts[0] != int'(aw_lens[0]) + 1) begin
+          if (wlast_waived > 0)
+            wlast_waived--;
+          else
+            fail($sformatf("%s: WLAST after %0d beats, AWLEN %0d", NAME, w_bursts[0], aw_lens[0]));
+        end
         writes_done[aw_ids[0]]++;
         void'(aw_lens.pop_front());
         void'(aw_ids.pop_front());

@@ -307,7 +307,7 @@ module pwb_tb_fabric (
           rvalid <= 1'b1;
           rid    <= r_current.id;
           rdata  <= r_current.data[r_current.beat];
-          rresp  <= RESP_OKAY;
+          rresp  <= fabric_r_resp.exists(r_current.id) ? fabric_r_resp[r_current.id] : RESP_OKAY;
           rlast  <= r_current.beat == r_current.beats - 1;
         end else begin
           rvalid <= 1'b0;

@@ -109,6 +109,9 @@ package pwb_tb_pkg;
     int          address_delay;
     int          w_delay;
     int          size_sent;     // AWSIZE sent instead of size when not -1
+    int          len_sent;      // AWLEN sent instead of len when not -1
+    int          burst_sent;    // AWBURST sent instead of burst when not -1
+    logic [1:0]  resp;          // RRESP expected on every beat of a read
     bit          measured;
     longint      serial;
     longint      aw_edge;
@@ -135,6 +138,9 @@ package pwb_tb_pkg;
       this.address_delay = 0;
       this.w_delay       = 0;
       this.size_sent     = -1;
+      this.len_sent      = -1;
+      this.burst_sent    = -1;
+      this.resp          = RESP_OKAY;
       this.measured      = 0;
       this.serial        = next_serial;
       this.aw_edge       = -1;
@@ -326,6 +332,9 @@ package pwb_tb_pkg;
   // that cycle on. An entry in fabric_b_error answers that line with it.
   longint     fabric_b_release[logic [31:0]];
   logic [1:0] fabric_b_error[logic [31:0]];
+
+  // RRESP of every beat of the reads with this fabric ID, OKAY when absent
+  logic [1:0] fabric_r_resp[logic [7:0]];
 
   fabric_inject_t fabric_b_inject[$];
   fabric_inject_t fabric_r_inject[$];

@@ -347,6 +347,52 @@ module pwb_tb_review;
     end
   endtask
 
+  // Every fabric RRESP reaches the zone beats of its piece unchanged and
+  // records nothing. A write of the reserved burst type is answered SLVERR
+  // as a FIXED write is, and leaves the open line of its ID as it was.
+  task automatic response_codes();
+    zone_burst   reads[4];
+    zone_burst   first;
+    zone_burst   reserved;
+    logic [31:0] line;
+    string       what;
+
+    // each read crosses a line, so both of its pieces carry the code
+    line = 32'h1003_4000;
+    pwb_tb.irq_quiet = 1;
+    for (int code = 0; code < 4; code++) begin
+      fabric_r_resp[pwb_tb.read_id(0, 4 + code)] = 2'(code);
+      reads[code]      = make_read(0, 4 + code, line + 32'(64 * code) + 32'h38, 4, 3, BURST_INCR);
+      reads[code].resp = 2'(code);
+      post(reads[code]);
+    end
+    foreach (reads[code])
+      pwb_tb.wait_done(reads[code], 400, $sformatf("read with fabric RRESP %0d", code));
+    step(6);
+    pwb_tb.irq_quiet = 0;
+    pwb_tb.reg_expect(REG_ERR_STATUS, 32'h0, 32'h7, "reads with fabric RRESP 0 to 3");
+    fabric_r_resp.delete();
+
+    what = "write of the reserved burst type to an open line of its ID";
+    pwb_tb.reg_write(REG_AGE_LIMIT, 32'h0);
+    first = make_write(0, 8, line + 32'h400, 1, 3, BURST_INCR);
+    pwb_tb.issue(first);
+    pwb_tb.wait_done(first, 200, what);
+    reserved            = make_write(0, 8, line + 32'h400, 4, 3, BURST_FIXED);
+    reserved.burst_sent = 3;
+    pwb_tb.issue(reserved);
+    pwb_tb.wait_done(reserved, 200, what);
+    step(40);
+    if (fabric_writes_to(line + 32'h400) != 0)
+      fail($sformatf("%s: the open line reached the fabric before the FLUSH", what));
+    pwb_tb.keep(first, what);
+    pwb_tb.settle(what);
+    if (fabric_writes_to(line + 32'h400) != 1)
+      fail($sformatf("%s: %0d fabric writes of the line, expected 1", what, fabric_writes_to(line + 32'h400)));
+    pwb_tb.check_kept();
+    pwb_tb.reg_write(REG_AGE_LIMIT, AGE_RESET);
+  endtask
+
   task automatic review_order();
     pwb_tb.watchdog_cycles = 12000;
     read_fence();
@@ -354,6 +400,7 @@ module pwb_tb_review;
     read_other_id();
     zone_b_after_error();
     b_error_codes();
+    response_codes();
     pwb_tb.finish_image("review_order");
   endtask
 
@@ -1141,6 +1188,276 @@ module pwb_tb_review;
     pwb_tb.wait_done(write, 100, what);
   endtask
 
+  // The pieces of an INCR read across a 4 KB boundary wrap to the start of
+  // its page. The scoreboard cuts reads linearly, so its second piece is
+  // moved there, and the next page's first line is lent the values of this
+  // page's first line while the read runs.
+  task automatic read_across_page();
+    zone_burst   read;
+    byte_write   entry;
+    byte_write   kept[$];
+    logic [31:0] page;
+    logic [31:0] address;
+    longint      since;
+    int          pieces;
+    string       what;
+    what = "INCR read of 16 beats across 4 KB";
+    page = LINES_REGION + 32'h1_8000;
+    read = make_read(0, 9, page + 32'hFC0, 16, 3, BURST_INCR);
+    for (int offset = 0; offset < 64; offset++) begin
+      entry          = new();
+      entry.port     = 3;
+      entry.id       = 4'hF;
+      entry.value    = board.read_memory(page + 32'(offset));
+      entry.epoch    = board.epoch;
+      entry.transfer = read;
+      board.history[page + 32'h1000 + 32'(offset)].push_back(entry);
+    end
+    since = cycle;
+    post(read);
+    while (read.ar_edge < 0)
+      step(1);
+    foreach (read.piece_addr[index])
+      if (read.piece_addr[index] == page + 32'h1000)
+        read.piece_addr[index] = page;
+    pwb_tb.wait_done(read, 400, what);
+
+    for (int offset = 0; offset < 64; offset++) begin
+      address = page + 32'h1000 + 32'(offset);
+      kept.delete();
+      foreach (board.history[address][index])
+        if (board.history[address][index].transfer != read)
+          kept.push_back(board.history[address][index]);
+      if (kept.size() == 0)
+        board.history.delete(address);
+      else
+        board.history[address] = kept;
+    end
+
+    pieces = 0;
+    foreach (fabric_ar_log[index])
+      if (fabric_ar_log[index].id == pwb_tb.read_id(0, 9) && fabric_ar_log[index].edge_at >= since) begin
+        if (fabric_ar_log[index].addr != (pieces == 0 ? page + 32'hFC0 : page) || fabric_ar_log[index].len != 8'd7)
+          fail($sformatf("%s: fabric piece %0d at %08h len %0d, expected %08h len 7", what, pieces,
+                         fabric_ar_log[index].addr, fabric_ar_log[index].len, pieces == 0 ? page + 32'hFC0 : page));
+        pieces++;
+      end
+    if (pieces != 2)
+      fail($sformatf("%s: %0d fabric pieces, expected 2", what, pieces));
+    for (int beat = 8; beat < 16; beat++)
+      for (int lane = 0; lane < 8; lane++) begin
+        address = page + 32'(8 * (beat - 8) + lane);
+        if (read.data[beat][8 * lane +: 8] !== board.read_memory(address)) begin
+          fail($sformatf("%s: beat %0d byte %0d is %02h, expected %02h from %08h at the start of the page", what,
+                         beat, lane, read.data[beat][8 * lane +: 8], board.read_memory(address), address));
+          return;
+        end
+      end
+  endtask
+
+  // The beats of a write are counted from AWLEN and WLAST is not used. A
+  // write of AWLEN 1 with WLAST on its first beat takes the first beat of
+  // the next burst, and a next burst of AWLEN 1 with three beats puts the
+  // count back in step. The partition asserts on both bursts, so the
+  // design's assertions are held off while their beats merge.
+  task automatic wlast_from_awlen();
+    zone_burst   early;
+    zone_burst   late;
+    zone_burst   after;
+    byte_write   entry;
+    byte_write   kept[$];
+    logic [31:0] line;
+    logic [31:0] address;
+    logic [7:0]  expected;
+    logic [7:0]  untouched[8];
+    string       what;
+    what = "WLAST on the first of two beats, then on the third of two";
+    line = LINES_REGION + 32'h1_9000;
+    for (int lane = 0; lane < 8; lane++)
+      untouched[lane] = board.read_memory(line + 32'h20 + 32'(lane));
+    pwb_tb.reg_write(REG_AGE_LIMIT, 32'h0);
+    early          = make_write(0, 7, line, 1, 3, BURST_INCR);
+    early.len_sent = 1;
+    late           = make_write(0, 7, line + 32'h10, 3, 3, BURST_INCR);
+    late.len_sent  = 1;
+    pwb_tb.g_zone[0].u_check.wlast_waived = 2;
+    $assertoff;
+    post(early);
+    post(late);
+    pwb_tb.wait_done(late, 200, what);
+    step(10);
+    $asserton;
+
+    // the scoreboard placed the late burst's beats from its own count
+    for (int offset = 0; offset < 24; offset++) begin
+      address = line + 32'h10 + 32'(offset);
+      kept.delete();
+      foreach (board.history[address][index])
+        if (board.history[address][index].transfer != late)
+          kept.push_back(board.history[address][index]);
+      board.history[address] = kept;
+    end
+    for (int beat = 0; beat < 3; beat++)
+      for (int lane = 0; lane < 8; lane++) begin
+        entry          = new();
+        entry.port     = 0;
+        entry.id       = 4'd7;
+        entry.value    = late.data[beat][8 * lane +: 8];
+        entry.epoch    = board.epoch;
+        entry.transfer = late;
+        board.history[line + 32'(8 * (beat + 1) + lane)].push_back(entry);
+      end
+
+    after = make_write(0, 7, line + 32'h40, 2, 3, BURST_INCR);
+    pwb_tb.issue(after);
+    pwb_tb.wait_done(after, 200, what);
+    pwb_tb.keep(after, what);
+    pwb_tb.settle(what);
+    pwb_tb.check_kept();
+    for (int offset = 0; offset < 40; offset++) begin
+      address  = line + 32'(offset);
+      expected = offset < 8 ? early.data[0][8 * offset +: 8] :
+                 offset < 32 ? late.data[offset / 8 - 1][8 * (offset % 8) +: 8] : untouched[offset - 32];
+      if (board.read_memory(address) != expected) begin
+        fail($sformatf("%s: byte %08h is %02h, expected %02h", what, address, board.read_memory(address), expected));
+        break;
+      end
+    end
+    pwb_tb.reg_write(REG_AGE_LIMIT, AGE_RESET);
+  endtask
+
+  // Against full lines streamed by the other three ports, a line of the
+  // watched port waits for at most 3 lines of other partitions. The count
+  // starts at edge a + AGE_LIMIT + 16, at which the line leaves with the
+  // arbiter free, and ends at its own fabric AW, valid with its first W
+  // beat.
+  localparam int BOUND_AGE = 2;
+
+  task automatic write_bound(int watched);
+    zone_burst lines[$];
+    longint    ready;
+    longint    own;
+    int        ahead;
+    int        most;
+    int        waited;
+    string     what;
+    pwb_tb.reg_write(REG_AGE_LIMIT, 32'(BOUND_AGE));
+    for (int port = 0; port < 4; port++)
+      if (port != watched)
+        for (int index = 0; index < 64; index++)
+          post(make_write(port, 2, pwb_tb.port_base(port) + 32'h7_0000 + 32'(64 * index), 8, 3, BURST_INCR));
+    step(60);
+
+    // one line at a time, so that none waits behind its own partition
+    for (int index = 0; index < 16; index++) begin
+      lines.push_back(make_write(watched, 3, pwb_tb.port_base(watched) + 32'h7_8000 + 32'(64 * index), 1, 3,
+                                 BURST_INCR));
+      post(lines[index]);
+      pwb_tb.wait_line(lines[index].addr, 400, "line against full traffic");
+      step(index);
+    end
+    pwb_tb.wait_masters(4000, "lines against full traffic");
+    pwb_tb.wait_fabric(4000, "lines against full traffic");
+
+    most   = 0;
+    waited = 0;
+    foreach (lines[index]) begin
+      what  = $sformatf("zone %0d line %08h against full lines of the other ports", watched, lines[index].addr);
+      ready = lines[index].aw_edge + BOUND_AGE + 16;
+      own   = first_fabric_aw(lines[index].addr);
+      if (lines[index].w_last_edge != lines[index].aw_edge)
+        fail($sformatf("bench: %s: AW at %0d and W at %0d", what, lines[index].aw_edge, lines[index].w_last_edge));
+      if (own < ready)
+        fail($sformatf("%s: fabric AWVALID at a + %0d, earlier than a + %0d", what, own - lines[index].aw_edge,
+                       BOUND_AGE + 16));
+      ahead = 0;
+      foreach (fabric_aw_log[entry])
+        if (int'(fabric_aw_log[entry].id[7:6]) != watched && fabric_aw_log[entry].valid_edge >= ready &&
+            fabric_aw_log[entry].valid_edge < own)
+          ahead++;
+      if (ahead > 3)
+        fail($sformatf("%s: %0d lines of other partitions left from a + %0d to its fabric AW at a + %0d", what, ahead,
+                       BOUND_AGE + 16, own - lines[index].aw_edge));
+      if (ahead > most)
+        most = ahead;
+      waited += int'(own > ready);
+    end
+    info($sformatf("zone %0d: %0d of %0d lines waited, for at most %0d lines of other partitions", watched, waited,
+                   lines.size(), most));
+    if (waited < lines.size() / 2)
+      fail($sformatf("bench: zone %0d: only %0d of %0d lines met other traffic", watched, waited, lines.size()));
+    pwb_tb.reg_write(REG_AGE_LIMIT, AGE_RESET);
+  endtask
+
+  // Against reads streamed by the other three ports, a piece of the watched
+  // port waits for at most 3 pieces of other ports. The count starts at the
+  // edge at which a lone read's piece reaches the fabric, measured first
+  // from its AR handshake, and ends at the piece's own fabric AR.
+  task automatic read_bound(int watched);
+    zone_burst reads[$];
+    zone_burst lone;
+    longint    free_latency;
+    longint    ready;
+    longint    own;
+    int        ahead;
+    int        most;
+    int        waited;
+    string     what;
+    lone = make_read(watched, 12, pwb_tb.port_base(watched) + 32'h7_C000, 1, 3, BURST_INCR);
+    post(lone);
+    pwb_tb.wait_done(lone, 200, "lone read");
+    free_latency = -1;
+    foreach (fabric_ar_log[entry])
+      if (fabric_ar_log[entry].addr == lone.addr)
+        free_latency = fabric_ar_log[entry].valid_edge - lone.ar_edge;
+
+    for (int port = 0; port < 4; port++)
+      if (port != watched)
+        for (int index = 0; index < 160; index++)
+          post(make_read(port, 8 + index % 4, pwb_tb.port_base(port) + 32'h8_0038 + 32'(4096 * (index / 63)) +
+                         32'(64 * (index % 63)), 2, 3, BURST_INCR));
+    step(20);
+
+    // one read at a time, each crossing no line
+    for (int index = 0; index < 16; index++) begin
+      reads.push_back(make_read(watched, 13, pwb_tb.port_base(watched) + 32'h7_D000 + 32'(64 * index), 1, 3,
+                                BURST_INCR));
+      post(reads[index]);
+      pwb_tb.wait_done(reads[index], 400, "read against full traffic");
+      step(index % 8);
+    end
+    pwb_tb.wait_masters(4000, "reads against full traffic");
+
+    most   = 0;
+    waited = 0;
+    foreach (reads[index]) begin
+      what  = $sformatf("zone %0d read %08h against reads of the other ports", watched, reads[index].addr);
+      ready = reads[index].ar_edge + free_latency;
+      own   = -1;
+      foreach (fabric_ar_log[entry])
+        if (fabric_ar_log[entry].addr == reads[index].addr)
+          own = fabric_ar_log[entry].valid_edge;
+      if (own < ready)
+        fail($sformatf("%s: fabric ARVALID at AR + %0d, earlier than a lone read's %0d", what,
+                       own - reads[index].ar_edge, free_latency));
+      ahead = 0;
+      foreach (fabric_ar_log[entry])
+        if (int'(fabric_ar_log[entry].id[7:6]) != watched && fabric_ar_log[entry].valid_edge >= ready &&
+            fabric_ar_log[entry].valid_edge < own)
+          ahead++;
+      if (ahead > 3)
+        fail($sformatf("%s: %0d pieces of other ports issued from AR + %0d to its own at AR + %0d", what, ahead,
+                       free_latency, own - reads[index].ar_edge));
+      if (ahead > most)
+        most = ahead;
+      waited += int'(own > ready);
+    end
+    info($sformatf("zone %0d: piece at AR + %0d when alone, %0d of %0d reads waited, for at most %0d pieces of other ports",
+                   watched, free_latency, waited, reads.size(), most));
+    if (waited < reads.size() / 2)
+      fail($sformatf("bench: zone %0d: only %0d of %0d reads met other traffic", watched, waited, reads.size()));
+  endtask
+
   // Arbitration right after a core reset: lines of all four partitions at
   // once leave for zones 0, 2, 1, 3, and reads for ports 0, 1, 2, 3.
   task automatic first_grants();
@@ -1185,6 +1502,12 @@ module pwb_tb_review;
     back_pressure();
     latency_behind_waiting_b();
     illegal_bursts();
+    read_across_page();
+    wlast_from_awlen();
+    write_bound(0);
+    write_bound(3);
+    read_bound(0);
+    read_bound(3);
     first_grants();
     pwb_tb.finish_image("review_lines");
   endtask

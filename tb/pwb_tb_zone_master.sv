@@ -88,9 +88,9 @@ module pwb_tb_zone_master #(
         awvalid <= 1'b1;
         awid    <= aw_current.id;
         awaddr  <= aw_current.addr;
-        awlen   <= aw_current.len;
+        awlen   <= aw_current.len_sent >= 0 ? 8'(aw_current.len_sent) : aw_current.len;
         awsize  <= aw_current.size_sent >= 0 ? 3'(aw_current.size_sent) : aw_current.size;
-        awburst <= aw_current.burst;
+        awburst <= aw_current.burst_sent >= 0 ? 2'(aw_current.burst_sent) : aw_current.burst;
       end else begin
         awvalid <= 1'b0;
         if (aw_current != null)
@@ -242,8 +242,9 @@ module pwb_tb_zone_master #(
               fail($sformatf("zone %0d: FIXED read beat %0d has resp %0d data %016h, expected SLVERR and zero",
                              PORT, beat, rresp, rdata));
           end else begin
-            if (rresp != RESP_OKAY)
-              fail($sformatf("zone %0d: read beat %0d resp %0d for %s", PORT, beat, rresp, head.describe()));
+            if (rresp != head.resp)
+              fail($sformatf("zone %0d: read beat %0d resp %0d, expected %0d, for %s", PORT, beat, rresp, head.resp,
+                             head.describe()));
             board.check_read_beat(head, beat, rdata);
             head.data[beat] = rdata;
           end
