@@ -19,6 +19,10 @@ GATESIM_TOP_ODB   ?=
 GATESIM_TOP_V     ?= $(BUILD)/flow-top/results/ihp-sg13g2/pwb_top/base/1_2_yosys.v
 
 GATESIM_SCAN       = python3 scripts/gatesim/scan_check.py --threads $(GATESIM_THREADS) --spread $(GATESIM_SPREAD)
+
+# The clk_cfg divider is kept off the chains by the stitch, so that its
+# early clock pin launches no data.
+GATESIM_OFF_CHAIN  = --off-chain 'u_clocks.divider$$_SDFF_PN0_'
 GATESIM_ICARUS     = python3 scripts/gatesim/icarus_check.py
 GATESIM_CASES     := $(GATESIM_WORK)/cases
 
@@ -56,12 +60,12 @@ gatesim-scan-zone: $(GATESIM_ZONE_V)
 gatesim-scan-top: $(GATESIM_ZONE_V) $(GATESIM_TOP_V)
 	@mkdir -p $(GATESIM_WORK)
 	set -o pipefail; $(GATESIM_SCAN) --level top --zone-netlist $(GATESIM_ZONE_V) --top-netlist $(GATESIM_TOP_V) \
-	  --work $(GATESIM_WORK)/scan-top | tee $(GATESIM_WORK)/scan-top.log
+	  $(GATESIM_OFF_CHAIN) --work $(GATESIM_WORK)/scan-top | tee $(GATESIM_WORK)/scan-top.log
 
 gatesim-scan-full: $(GATESIM_ZONE_V) $(GATESIM_TOP_V)
 	@mkdir -p $(GATESIM_WORK)
 	set -o pipefail; $(GATESIM_SCAN) --level full --zone-netlist $(GATESIM_ZONE_V) --top-netlist $(GATESIM_TOP_V) \
-	  --work $(GATESIM_WORK)/scan-full | tee $(GATESIM_WORK)/scan-full.log
+	  $(GATESIM_OFF_CHAIN) --work $(GATESIM_WORK)/scan-full | tee $(GATESIM_WORK)/scan-full.log
 
 # ----------------------------------------------------------------------------
 # Reset and MBIST, four-state
@@ -107,6 +111,11 @@ gatesim-scan-case: $(GATESIM_ZONE_V)
 	@grep -E "^FAIL chain [0-9]+ trace: SCD of .* is unconnected" $(GATESIM_CASES)/scan.log
 	@grep -E "^FAIL chain [0-9]+: the pattern never arrives" $(GATESIM_CASES)/scan.log
 	@echo "PASS scan_check.py rejects broken_link.v"
+	@if $(GATESIM_SCAN) --level zone --zone-netlist $(GATESIM_ZONE_V) --off-chain 'u_reset_sync.u_sync.first_stage$$_DFF_PN0_' \
+	    --work $(GATESIM_CASES)/scan-off > $(GATESIM_CASES)/scan-off.log 2>&1; then \
+	  echo "FAIL scan_check.py accepted a chained flop as left off"; exit 1; fi
+	@grep -F "first_stage\$$_DFF_PN0_ is left off the chains (but a chain passes through it)" $(GATESIM_CASES)/scan-off.log
+	@echo "PASS scan_check.py rejects a chained flop listed as left off"
 
 gatesim-reset-case: $(GATESIM_ZONE_V) $(GATESIM_TOP_V)
 	@mkdir -p $(GATESIM_CASES)

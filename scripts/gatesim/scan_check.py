@@ -205,6 +205,8 @@ def main():
     parser.add_argument("--spread", type=int, default=4, help="largest allowed difference of chain lengths")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--off-chain", action="append", default=[], metavar="FLOP",
+                        help="scan flop left off the chains by design (repeatable)")
     args = parser.parse_args()
 
     work = Path(args.work)
@@ -281,6 +283,9 @@ def main():
     flops = [name for name, cell in netlist.cells.items() if FLOP_CELLS.match(cell["type"])]
     plain = [name for name in flops if not SCAN_FLOP_CELLS.match(netlist.cells[name]["type"])]
     unchained = [name for name in flops if name not in chained and name not in plain]
+    bare = {name.lstrip("\\").strip(): name for name in flops}
+    off_chain = [bare.get(name) for name in args.off_chain]
+    unchained = [name for name in unchained if name not in off_chain]
 
     print(f"{top} ({args.level}): {len(flops)} flops, {len(flops) - len(plain)} scan flops")
     print(f"{'chain':>5}  {'flops':>6}  {'zone':>6}  {'top':>6}  {'latches':>7}  first flop -> last flop")
@@ -303,6 +308,10 @@ def main():
     report(not plain, f"every flop is a scan flop ({len(plain)} are not)")
     report(not unchained, f"every scan flop is on a chain ({len(unchained)} are not"
            + (f", e.g. {unchained[0]})" if unchained else ")"))
+    for name, flop in zip(args.off_chain, off_chain):
+        report(flop is not None and flop not in chained,
+               f"{name} is left off the chains" + ("" if flop is not None else " (no such scan flop)")
+               + (" (but a chain passes through it)" if flop in chained else ""))
     if args.level != "top" and lengths:
         spread = max(lengths.values()) - min(lengths.values())
         report(len(lengths) == chains and spread <= args.spread,
