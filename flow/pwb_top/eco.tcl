@@ -136,10 +136,31 @@ est::set_parasitics_src placement
 
 # The taps were balanced on the placement estimate, and arrived up to
 # 0.4 ns apart once extracted. Early taps get more delay cells here, from
-# the extracted arrivals. The divider keeps its padding from the tree,
-# since this session's timer does not move clk_cfg after a change ahead
-# of the divider, and a trial padded it by 0.9 ns in three rounds.
+# the extracted arrivals.
+set divider_tap [$block findInst clock_tap_divider]
+set divider_clock [lsearch -inline [tree_sinks [[$divider_tap findITerm X] getNet]] */CLK]
+set cfg_sinks [tree_sinks [[[$block findInst u_clocks.u_cfg_clock_mux.u_cell] findITerm X] getNet]]
+set divider_offset [expr {[mean_arrival $cfg_sinks] - [clock_arrival $divider_clock]}]
 balance_taps 3 {} 0
+
+# This session's timer keeps clk_cfg's source latency from before any
+# change ahead of the divider, and a trial padded it by 0.9 ns in three
+# rounds. clk_cfg is therefore followed through the divider's clock pin,
+# at the offset that its registers had before, and brought to the mean of
+# the top's clk_core registers, so that clk_cfg to clk_core hold keeps
+# the margin it had after the tree.
+set core_sinks {}
+foreach inst [$block getInsts] {
+  if {[string match clock_tap_column* [$inst getName]] || [$inst getName] eq "clock_tap_margin"} {
+    lappend core_sinks {*}[tree_sinks [[$inst findITerm X] getNet]]
+  }
+}
+for {set round 0} {$round < 3} {incr round} {
+  set core_mean [mean_arrival $core_sinks]
+  set cfg_mean [expr {[clock_arrival $divider_clock] + $divider_offset}]
+  utl::report [format "Divider round %d: clk_core registers %.3f ns, clk_cfg registers %.3f ns" $round $core_mean $cfg_mean]
+  if {![pad_clock_tap $divider_tap [expr {$core_mean - $cfg_mean}]]} break
+}
 repair_design_helper
 repair_timing_helper -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
 repair_timing_helper -hold
