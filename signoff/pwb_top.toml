@@ -16,12 +16,14 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 # The partition views are written from its routed database by make
-# zone-views, one corner per session.
+# zone-views, one corner per session. Its verdict is read from the run that
+# make signoff writes.
 [[macro]]
 name = "pwb_zone"
 lef  = "build/flow-zone/views/pwb_zone.lef"
 gds  = "build/flow-zone/results/ihp-sg13g2/pwb_zone/base/6_final.gds"
 lib  = { slow = "build/flow-zone/views/pwb_zone_slow.lib", typical = "build/flow-zone/views/pwb_zone_typ.lib", fast = "build/flow-zone/views/pwb_zone_fast.lib" }
+report = "build/signoff/pwb_zone/report.json"
 
 # ----------------------------------------------------------------------------
 # Power
