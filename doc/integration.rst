@@ -6,7 +6,7 @@ Tamega-PWB integration notes
 =======
 
 ``pwb_top`` is delivered as one hard block with a die of 4,823.04 x
-2,184.84 um (run ``top-route-3``), which holds the four zone-port partitions
+2,184.84 um (run ``top-route-5``), which holds the four zone-port partitions
 ``u_zone0`` to ``u_zone3``, their 20 SRAM macros and the fabric master. The
 zone DMA engines adjoin its south edge and the NoC router is reached from its
 north edge. The clock, the resets, the AXI4-Lite port and the test pins enter
@@ -48,18 +48,20 @@ Figure                                      Value              Run
 ==========================================  =================  ==================================
 Partition sinks from its clock pin          1.47 to 2.01 ns    zone-route-4, extracted
 Partition mean latency from its clock pin   1.89 ns            zone-route-5, extracted
-Partition sinks, flat                       3.996 to 4.951 ns  top-route-3 and zone-route-5,
+Partition sinks, flat                       4.319 to 5.111 ns  top-route-5 and zone-route-6,
                                                                extracted, flat clock check
-Top clk_core flops, flat                    up to 4.680 ns     top-route-3, extracted, flat
+Top clk_core flops and latches, flat        up to 4.811 ns     top-route-5, extracted, flat
                                                                clock check
-clk_cfg flops, flat                         4.113 to 4.159 ns  top-route-3, flat clock check
-clk_cfg divider clock pin                   3.031 ns           top-route-3, extracted, flat
+clk_cfg flops, flat                         4.466 to 4.517 ns  top-route-5, flat clock check
+clk_cfg divider clock pin                   2.914 ns           top-route-5, extracted, flat
                                                                clock check
-Skew over both levels, with the divider     1.920 ns           top-route-3 and zone-route-5,
+Skew over both levels, func                 0.792 ns           top-route-5 and zone-route-6,
                                                                extracted, flat clock check
 ==========================================  =================  ==================================
 
-The divider's clock pin is tapped early by design. Skew is over its limit in
+The divider's clock pin is tapped early by design and launches data to no
+other register, since the divider is kept off the scan chains, so it stands
+outside the skew set in func. Skew and insertion are over their limits in
 the routed design (section 11), so the SoC balance is set from the closing
 run's mean arrival at the port registers.
 
@@ -374,13 +376,17 @@ The design is not signed off. The misses that bear on integration are given
 below, each with its run, and every miss stands with its figure in
 ``signoff/pending``.
 
-* Top setup after extraction misses by 0.744 ns on 275 endpoints in func and
-  mbist, and the test-mode reset to ``u_zone3`` by 0.628 ns in shift and
-  capture (``top-route-3``).
-* Clock skew is 1.920 ns against 0.7 ns, set by the divider's early clock
-  pin, which stays in the set because it feeds the next flop of its scan
-  chain (``top-route-3`` and ``zone-route-5``). Insertion is within 5.1 ns.
-* Slew and capacitance limits are exceeded on 38 and 29 top pins and on 2
-  partition pins, and 4 partition scan ports reach logic without a port
-  buffer (``top-route-3``, ``zone-route-5``).
+* Top setup after extraction misses by 0.671 ns on 39 endpoints in func and
+  mbist, from the barrier's head to the read issue unit's fabric AR
+  registers (``top-route-5``).
+* Clock skew is 0.792 ns against 0.7 ns in func, set by the spread of the
+  partitions' own trees (4.319 to 5.111 ns flat), and insertion is
+  5.111 ns against 5.1 ns. In shift and capture, where ``clk_cfg`` is not
+  defined, the flat clock check counts the divider's clock pin and reads
+  2.197 ns (``top-route-5`` and ``zone-route-6``).
+* Capacitance is over the SDC's 300 fF on five top pins, up to 321.8 fF
+  (``top-route-5``). The partition meets every electrical limit.
+* Flat timing of both levels misses output hold at ``cfg_wready`` by
+  0.011 ns in shift and capture at the fast corner, which the top's own
+  sign-off run meets (``top-route-5`` and ``zone-route-6``).
 * The SPEF of the hand-off carries nominal RC only (section 10).

@@ -31,6 +31,9 @@ top-route-2     pwb_top   GDS, sign-off        -1.42     -205       met        0
 zone-route-4    pwb_zone  GDS, views           +0.148    0          +0.030     0          0      29,395 cells, 58.1% of core
 zone-route-5    pwb_zone  GDS, sign-off        +0.004    0          +0.033     0          0      29,723 cells, 58.6% of core
 top-route-3     pwb_top   GDS, sign-off        -0.744    -55.7      +0.036     0          0      53,055 cells, die 4,823.04 x 2,184.84 um
+zone-route-6    pwb_zone  GDS, sign-off        +0.136    0          +0.030     0          0      29,744 cells, 58.6% of core
+top-route-4     pwb_top   GDS, sign-off        -0.650    -3.60      -0.080     0          0      53,433 cells, die 4,823.04 x 2,184.84 um
+top-route-5     pwb_top   GDS, sign-off        -0.671    -3.64      +0.031     0          0      53,438 cells, die 4,823.04 x 2,184.84 um
 ==============  ========  ===================  ========  =========  =========  =========  =====  ===========================
 
 Run ``zone-place-2 a`` is the flow of ``zone-place-1`` on the RTL of commit
@@ -54,8 +57,13 @@ with the drain change of commit ``e416b5a`` and not its ingress change. Run
 ``zone-route-5`` is the same flow on the RTL of commit ``e416b5a``, with the
 sign-off command's figures, and run ``top-route-3`` the flow of commit
 ``1d53853`` on the RTL of commit ``12c18d2`` and the views of
-``zone-route-5``, with the sign-off command's figures. "n/r" marks a hold figure that the run did not
-report.
+``zone-route-5``, with the sign-off command's figures. Run ``zone-route-6``
+is ``zone-route-5`` from its routed database on, with the repair stage of
+commit ``7588666``. Run ``top-route-4`` is the flow of commit ``d874d4b``
+on the RTL of commit ``830141a`` and the views of ``zone-route-6``, and run
+``top-route-5`` is ``top-route-4`` from its routed database on, with the
+repair stage of commit ``97e0f7e``. All three carry the sign-off command's
+figures. "n/r" marks a hold figure that the run did not report.
 
 2 Records
 ---------
@@ -85,6 +93,11 @@ report.
   closing run is built on, and its whole sign-off run
 * ``top-route-3.rst``: the tracker's reset copies, the repair stage after
   routing and the new grid, with the top's whole sign-off run
+* ``zone-route-6.rst``: the repair stage at sign-off's corner capacitance,
+  and the partition's first SIGNOFF PASS
+* ``top-route-5.rst``: the tracker's per-port B decode, estimates and repair
+  at sign-off's corner capacitance, and the taps balanced after extraction
+  (runs ``top-route-4`` and ``top-route-5``)
 
 3 Pictures
 ----------
@@ -96,6 +109,6 @@ The pictures are written by the flow, not drawn by hand.
 on run ``top-place-3``. ``pwb_zone_cts_overflow.png`` shows the overflow of
 ``zone-route-1`` after the tree, from the same script as the partition's
 other pictures. ``pwb_zone_route.png`` is the routed partition of run
-``zone-route-5``, from ``make zone-route-image``, and ``pwb_top_route.png``
-the routed top of run ``top-route-3``, from the final report of the flow
+``zone-route-6``, from ``make zone-route-image``, and ``pwb_top_route.png``
+the routed top of run ``top-route-5``, from the final report of the flow
 (reduced to 1,200 pixels wide).

@@ -56,11 +56,17 @@ for the electrical misses, which the command asks to remove:
            fail pending/*: nothing fails under the pending row pwb_zone:electrical: remove the row
    SIGNOFF FAIL pwb_zone (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The row was removed. The run was made from a clean copy of the tree at
-commit ``2137b5d`` with the repair stage's files of ``7588666``, because
-bench cases were being written in the working tree at the time. It has not
-been repeated with the row removed, so the partition's SIGNOFF PASS is
-expected but not yet shown.
+The row was removed, and the command was run again from a clean copy of the
+tree at commit ``955dea5`` on the same database:
+
+.. code-block:: text
+
+   SIGNOFF PASS pwb_zone: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Both runs were made from clean copies of the tree, because bench cases were
+being written in the working tree at the time. The bench cases added after
+them (commit ``38f7849``) pass at this level in a bench-only run of the
+sign-off command, but the whole run has not been repeated with them.
 
 4 Figures
 ---------
