@@ -859,11 +859,14 @@ skew over both levels                   0.7 ns    every flop and macro pin of th
 
 The skew is taken over the clock pins of every flop and macro on both clocks
 (``clk_core`` and ``clk_cfg``) at both levels, timed flat with the
-parasitics of both levels. While ``test_mode`` is low, the clock pin of the
-``clk_cfg`` divider is the root of ``clk_cfg``. It is left out of the skew
-only if the divider launches no data to another register, because no path is
-then timed between it and the other sinks. The divider's output reaches the
-D input of ``clk_cfg_phase``, so its clock pin stays in the skew.
+parasitics of both levels. The clock pin of the ``clk_cfg`` divider is the
+root of ``clk_cfg`` in every mode, also in shift and capture, where
+``test_mode`` selects ``clk_core`` at the clock mux and ``clk_cfg`` is not
+defined. It is left out of the skew only if the divider launches no data to
+another register in that mode, because no path is then timed between it and
+the other sinks. The divider is kept off the scan chains, and
+``clk_cfg_phase`` is loaded from a copy of the divider on ``clk_core``, so
+the divider launches no data. Its insertion still counts against the limit.
 
 The insertion of each sink of both levels is planned between 3.9 and 4.6
 ns, which meets both limits. The routed design does not meet that plan. At

@@ -73,14 +73,14 @@ foreach pin [sta::all_registers -clock_pins] {
 # ----------------------------------------------------------------------------
 # Clock roots
 # ----------------------------------------------------------------------------
-# Register clock pins whose clock-to-output arc feeds a generated clock in
-# this mode, found by walking back from the clock's source pin past wires and
-# enabled cell arcs.
-proc clock_roots {sources} {
+# Register clock pins whose clock-to-output arc feeds a clock source pin,
+# found by walking back past wires and enabled cell arcs. The cell that drives
+# the source is passed on every input not held constant, because a scan mode
+# sets the test clock mux to clk_core and so disables the divider's arc.
+proc clock_roots {source} {
   set roots {}
   set visited {}
-  set pending {}
-  foreach pin $sources { lappend pending {*}[$pin vertices] }
+  set pending [$source vertices]
   while {[llength $pending]} {
     set pending [lassign $pending vertex]
     set name [get_full_name [$vertex pin]]
@@ -89,7 +89,8 @@ proc clock_roots {sources} {
     set edges [$vertex in_edge_iterator]
     while {[$edges has_next]} {
       set edge [$edges next]
-      if {[$edge is_disabled_constant]} continue
+      if {[$edge is_disabled_constant]
+          && !($name eq [get_full_name $source] && [sta::pin_sim_logic_value [$edge from_pin]] eq "X")} continue
       switch -- [$edge role] {
         wire - combinational { lappend pending [$edge from] }
         "Reg Clk to Q" - "Latch En to Q" { lappend roots [get_full_name [$edge from_pin]] }
@@ -114,26 +115,56 @@ proc launched_pins {root} {
   return [lsort -unique $loads]
 }
 
+# Generated clock sources
+set sources {}
+foreach clock [all_clocks] {
+  if {![get_property $clock is_generated]} continue
+  foreach pin [get_property $clock sources] { dict set sources [get_full_name $pin] [list [get_name $clock] $pin] }
+}
+
+# FLAT_CLOCK_SOURCES holds clock and pin pairs, so that a divider is found
+# also in the modes that leave its clock undefined.
+set listed {}
+if {[info exists ::env(FLAT_CLOCK_SOURCES)]} {
+  if {[llength $::env(FLAT_CLOCK_SOURCES)] % 2} {
+    error "FLAT_CLOCK_SOURCES: $::env(FLAT_CLOCK_SOURCES) is not a list of clock and pin pairs"
+  }
+  foreach {name pin} $::env(FLAT_CLOCK_SOURCES) {
+    set object [get_pins -quiet $pin]
+    if {[llength $object] != 1} { error "FLAT_CLOCK_SOURCES: $pin does not name one pin" }
+    lappend listed [get_full_name $object]
+    if {![dict exists $sources [get_full_name $object]]} { dict set sources [get_full_name $object] [list $name $object] }
+  }
+}
+
+# Roots behind each source
+set roots {}
+dict for {source entry} $sources {
+  lassign $entry clock pin
+  set found [clock_roots $pin]
+  if {$source in $listed && ![llength $found]} { error "FLAT_CLOCK_SOURCES: no register clock pin drives $source" }
+  foreach root $found {
+    if {![dict exists $roots $root]} { dict set roots $root $clock }
+  }
+}
+
 # A root is tapped early so that its generated clock lands in the window of
 # the other sinks. It is left out of the skew only while it launches no data
 # to another register, because then no path is timed between it and them.
 # Insertion still counts it.
 set excluded {}
-foreach clock [all_clocks] {
-  if {![get_property $clock is_generated]} continue
-  foreach root [clock_roots [get_property $clock sources]] {
-    set arrival [lindex [lsort -real -index 0 [lsearch -all -inline -index 1 -exact $sinks $root]] end 0]
-    if {$arrival eq ""} continue
-    set loads [launched_pins $root]
-    if {[llength $loads]} {
-      set more [expr {[llength $loads] > 1 ? " and [expr {[llength $loads] - 1}] more register pins" : ""}]
-      puts [format "ROOT %s at %.3f ns, source register of %s, kept in the skew: it launches data to %s%s" \
-        $root $arrival [get_name $clock] [lindex $loads 0] $more]
-    } else {
-      puts [format "ROOT %s at %.3f ns, source register of %s, left out of the skew: it launches no data to another register" \
-        $root $arrival [get_name $clock]]
-      lappend excluded $root
-    }
+dict for {root clock} $roots {
+  set arrival [lindex [lsort -real -index 0 [lsearch -all -inline -index 1 -exact $sinks $root]] end 0]
+  if {$arrival eq ""} continue
+  set loads [launched_pins $root]
+  if {[llength $loads]} {
+    set more [expr {[llength $loads] > 1 ? " and [expr {[llength $loads] - 1}] more register pins" : ""}]
+    puts [format "ROOT %s at %.3f ns, source register of %s, kept in the skew: it launches data to %s%s" \
+      $root $arrival $clock [lindex $loads 0] $more]
+  } else {
+    puts [format "ROOT %s at %.3f ns, source register of %s, left out of the skew: it launches no data to another register" \
+      $root $arrival $clock]
+    lappend excluded $root
   }
 }
 

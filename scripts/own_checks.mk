@@ -60,6 +60,11 @@ FLAT_LIBS="$(OWN_LIBS_$(3))" FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_ZONE_NETLI
   grep -E "^(PASS|FAIL|ROOT|Error)" $(OWN_WORK)/flat/$(1)_$(2)_$(3).log || true;
 endef
 
+# The shift and capture modes leave clk_cfg undefined, so its source pin is
+# named here to find the divider as a clock root in every mode.
+OWN_CLOCK_SOURCES ?= clk_cfg u_clocks.u_cfg_clock_mux.u_cell/X
+
+own-flat-clocks: export FLAT_CLOCK_SOURCES = $(OWN_CLOCK_SOURCES)
 own-flat-clocks:
 	@mkdir -p $(OWN_WORK)/flat
 	@status=0; \
@@ -171,6 +176,28 @@ own-check-cases:
 	  FLAT_EXTRA_SDC=$(OWN_CASES)/flat_clocks/divider.sdc FLAT_TOP_SPEF=$(OWN_CASES)/flat_clocks/divider_launch_top.spef \
 	  FLAT_ZONE_SPEF=$(OWN_CASES)/flat_design/pwb_zone.spef FLAT_RESULT=$(OWN_CASE_WORK)/clocks_divider_launch.tsv \
 	  sta -no_splash -exit scripts/flat_clocks.tcl,flat_clocks on divider_launch_top.v,$(OWN_CASE_WORK)/clocks_divider_launch.log,^FAIL skew .* at divider/CLK)
+	$(call own_accepts,$(OWN_FIXTURE) FLAT_MODE=shift FLAT_TOP_NETLIST=$(OWN_CASES)/flat_clocks/divider_top.v \
+	  FLAT_EXTRA_SDC=$(OWN_CASES)/flat_clocks/divider_test_mode.sdc FLAT_CLOCK_SOURCES="clk_cfg cfg_clock_mux/X" \
+	  FLAT_TOP_SPEF=$(OWN_CASES)/flat_clocks/divider_top_test_mode.spef FLAT_ZONE_SPEF=$(OWN_CASES)/flat_design/pwb_zone.spef \
+	  FLAT_RESULT=$(OWN_CASE_WORK)/clocks_divider_shift.tsv \
+	  sta -no_splash -exit scripts/flat_clocks.tcl,flat_clocks on divider_top.v in shift,$(OWN_CASE_WORK)/clocks_divider_shift.log)
+	@grep "^ROOT divider/CLK .* left out of the skew" $(OWN_CASE_WORK)/clocks_divider_shift.log \
+	  || { echo "FAIL flat_clocks on divider_top.v in shift kept divider/CLK in the skew"; exit 1; }
+	$(call own_rejects,$(OWN_FIXTURE) FLAT_MODE=shift FLAT_TOP_NETLIST=$(OWN_CASES)/flat_clocks/divider_launch_top.v \
+	  FLAT_EXTRA_SDC=$(OWN_CASES)/flat_clocks/divider_test_mode.sdc FLAT_CLOCK_SOURCES="clk_cfg cfg_clock_mux/X" \
+	  FLAT_TOP_SPEF=$(OWN_CASES)/flat_clocks/divider_launch_top_test_mode.spef FLAT_ZONE_SPEF=$(OWN_CASES)/flat_design/pwb_zone.spef \
+	  FLAT_RESULT=$(OWN_CASE_WORK)/clocks_divider_launch_shift.tsv \
+	  sta -no_splash -exit scripts/flat_clocks.tcl,flat_clocks on divider_launch_top.v in shift,$(OWN_CASE_WORK)/clocks_divider_launch_shift.log,^FAIL skew .* at divider/CLK)
+	$(call own_rejects,$(OWN_FIXTURE) FLAT_MODE=shift FLAT_TOP_NETLIST=$(OWN_CASES)/flat_clocks/divider_top.v \
+	  FLAT_EXTRA_SDC=$(OWN_CASES)/flat_clocks/divider_test_mode.sdc FLAT_CLOCK_SOURCES="clk_cfg cfg_mux/X" \
+	  FLAT_TOP_SPEF=$(OWN_CASES)/flat_clocks/divider_top_test_mode.spef FLAT_ZONE_SPEF=$(OWN_CASES)/flat_design/pwb_zone.spef \
+	  FLAT_RESULT=$(OWN_CASE_WORK)/clocks_source_missing.tsv \
+	  sta -no_splash -exit scripts/flat_clocks.tcl,flat_clocks with a missing clock source,$(OWN_CASE_WORK)/clocks_source_missing.log,cfg_mux/X does not name one pin)
+	$(call own_rejects,$(OWN_FIXTURE) FLAT_MODE=shift FLAT_TOP_NETLIST=$(OWN_CASES)/flat_clocks/divider_top.v \
+	  FLAT_EXTRA_SDC=$(OWN_CASES)/flat_clocks/divider_test_mode.sdc FLAT_CLOCK_SOURCES="clk_cfg clock_leaf/X" \
+	  FLAT_TOP_SPEF=$(OWN_CASES)/flat_clocks/divider_top_test_mode.spef FLAT_ZONE_SPEF=$(OWN_CASES)/flat_design/pwb_zone.spef \
+	  FLAT_RESULT=$(OWN_CASE_WORK)/clocks_source_rootless.tsv \
+	  sta -no_splash -exit scripts/flat_clocks.tcl,flat_clocks with a clock source behind no register,$(OWN_CASE_WORK)/clocks_source_rootless.log,no register clock pin drives clock_leaf/X)
 	$(call own_accepts,$(OWN_FIXTURE) FLAT_TOP_SPEF=$(OWN_CASES)/flat_design/pwb_top.spef \
 	  FLAT_ZONE_SPEF=$(OWN_CASES)/flat_design/pwb_zone.spef FLAT_RESULT=$(OWN_CASE_WORK)/timing_good.tsv \
 	  sta -no_splash -exit scripts/flat_timing.tcl,flat_timing on flat_design,$(OWN_CASE_WORK)/timing_good.log)
