@@ -180,17 +180,26 @@ top-route: top-grt
 
 # Repair on extracted parasitics of the routed database: electrical limits,
 # setup and hold, then the changed nets routed again with antenna repair.
-# Repair at global route does not see the extracted loads of long nets.
+# Repair at global route does not see the extracted loads of long nets, and
+# a second round repairs what the first left on the nets that it changed.
+FINISH_ECO_RUN = $(FINISH_ORFS_ECO) run RUN_SCRIPT=$(FINISH_HOOKS)/eco.tcl
+
 top-eco: top-route
-	$(call finish_stage,eco,$(FINISH_STAMPS)/drt flow/pwb_top/eco.tcl flow/pwb_top/keep_out.tcl \
+	$(call finish_stage,eco,$(FINISH_STAMPS)/drt flow/pwb_top/eco.tcl flow/pwb_top/keep_out.tcl flow/pwb_top/cts_balance.tcl \
 	    flow/pwb_top/route_layers.tcl $(TOP_LAYER_RC_FILES), \
 	  $(FINISH_RESULTS)/5_4_eco.odb, \
 	  rm -f $(FINISH_RESULTS)/5_4_* $(FINISH_RESULTS)/6_* && \
 	  cp $(FINISH_RESULTS)/5_route.sdc $(FINISH_RESULTS)/5_4_eco.sdc && \
-	  for step in before repair after; do \
-	    $(FINISH_ORFS_ECO) TOP_ECO_STEP=$$step run RUN_SCRIPT=$(FINISH_HOOKS)/eco.tcl \
-	      RUN_LOG_NAME_STEM=5_4_eco_$$step || exit 1; \
-	  done)
+	  $(FINISH_ECO_RUN) TOP_ECO_STEP=extract TOP_ECO_DB=5_route.odb TOP_ECO_LABEL=before \
+	    RUN_LOG_NAME_STEM=5_4_eco_before && \
+	  $(FINISH_ECO_RUN) TOP_ECO_STEP=repair TOP_ECO_DB=5_route.odb TOP_ECO_SPEF=5_4_eco_before.spef \
+	    TOP_ECO_OUT=5_4_eco_1.odb RUN_LOG_NAME_STEM=5_4_eco_repair_1 && \
+	  $(FINISH_ECO_RUN) TOP_ECO_STEP=extract TOP_ECO_DB=5_4_eco_1.odb TOP_ECO_LABEL=round_1 \
+	    RUN_LOG_NAME_STEM=5_4_eco_round_1 && \
+	  $(FINISH_ECO_RUN) TOP_ECO_STEP=repair TOP_ECO_DB=5_4_eco_1.odb TOP_ECO_SPEF=5_4_eco_round_1.spef \
+	    TOP_ECO_OUT=5_4_eco.odb RUN_LOG_NAME_STEM=5_4_eco_repair_2 && \
+	  $(FINISH_ECO_RUN) TOP_ECO_STEP=extract TOP_ECO_DB=5_4_eco.odb TOP_ECO_LABEL=after \
+	    RUN_LOG_NAME_STEM=5_4_eco_after)
 
 # The final report with extraction, and the GDS merged with the partition's
 # layout. Metal fill is off in this flow (USE_FILL), so its step is only a

@@ -1,9 +1,11 @@
 # ============================================================================
 # eco.tcl : repair of the routed top on extracted parasitics
 # ============================================================================
-# TOP_ECO_STEP names the session: before, repair or after. Extraction drops
-# the router's patches from the database, so the session that writes the
-# repaired database reads the extraction of the one before it.
+# TOP_ECO_STEP names the session, extract or repair, on TOP_ECO_DB.
+# Extraction drops the router's patches from the database, so the session
+# that writes the repaired database reads the extraction of the one before
+# it. Repair runs twice, because each net that it changes is judged on its
+# placement estimate until it is routed and extracted again.
 
 source $::env(TOP_HOOKS_DIR)/keep_out.tcl
 source $::env(TOP_HOOKS_DIR)/cts_balance.tcl
@@ -57,6 +59,79 @@ proc fanout_violations {} {
   return $count
 }
 
+# Pins over a limit at one corner, as the timer reads them
+proc limit_violators {kind corner} {
+  sta::redirect_string_begin
+  report_check_types -$kind -violators -scenes $corner
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  return [lsort -unique $pins]
+}
+
+# Next drive strength of a cell's kind that the flow may use, or none
+proc stronger_master {name} {
+  if {![regexp {^(.*)_(\d+)$} $name -> base size]} { return "" }
+  foreach step {2 4 8} {
+    set candidate ${base}_[expr {$size * $step}]
+    set master [[ord::get_db] findMaster $candidate]
+    if {$master eq "NULL"} continue
+    set allowed 1
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $candidate]} { set allowed 0 }
+    }
+    if {$allowed} { return $candidate }
+  }
+  return ""
+}
+
+# repair_design judges a routed net on its placement estimate, which can
+# read it well under the extracted load (the top's arbiter stage outputs
+# at under 240 fF against 322 fF extracted). Drivers that the extraction
+# still finds over the capacitance or slew limit are therefore upsized, or
+# buffered at the driver where the kit has no stronger cell of their kind.
+proc repair_extracted_loads {corner buffer} {
+  set block [ord::get_db_block]
+  set drivers {}
+  foreach kind {max_capacitance max_slew} {
+    foreach name [limit_violators $kind $corner] {
+      set split [string last / $name]
+      if {$split < 0} continue
+      set inst_name [string range $name 0 [expr {$split - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+      if {$inst eq "NULL"} { error "extracted load: no instance for $name" }
+      set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal]} { dict set drivers [[$candidate getInst] getName]/[[$candidate getMTerm] getName] $candidate }
+      }
+    }
+  }
+  set resized 0
+  set buffered 0
+  dict for {name iterm} $drivers {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set stronger [expr {[[$inst getMaster] isBlock] ? "" : [stronger_master $master]}]
+    if {$stronger ne ""} {
+      replace_cell [$inst getName] $stronger
+      utl::report "Extracted load: $name $master resized to $stronger"
+      incr resized
+      continue
+    }
+    set box [$iterm getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    insert_buffer -net [[$iterm getNet] getName] -buffer_cell $buffer -location $location
+    utl::report "Extracted load: $name $master buffered with $buffer"
+    incr buffered
+  }
+  utl::report "Extracted load: $resized drivers resized, $buffered buffered"
+}
+
 proc report_eco { label } {
   set reports $::env(REPORTS_DIR)
   utl::report "ECO $label, extracted"
@@ -78,25 +153,19 @@ proc report_eco { label } {
 # ----------------------------------------------------------------------------
 # Before and after
 # ----------------------------------------------------------------------------
-if { $step eq "before" } {
-  load_design 5_route.odb 5_route.sdc
-  extract $::env(RESULTS_DIR)/5_4_eco_before.spef
-  report_eco before
-  exit
-}
-
-if { $step eq "after" } {
-  load_design 5_4_eco.odb 5_4_eco.sdc
-  extract $::env(RESULTS_DIR)/5_4_eco_after.spef
-  report_eco after
+if { $step eq "extract" } {
+  set label $::env(TOP_ECO_LABEL)
+  load_design $::env(TOP_ECO_DB) 5_4_eco.sdc
+  extract $::env(RESULTS_DIR)/5_4_eco_${label}.spef
+  report_eco $label
   exit
 }
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-load_design 5_route.odb 5_route.sdc
-read_extraction $::env(RESULTS_DIR)/5_4_eco_before.spef
+load_design $::env(TOP_ECO_DB) 5_4_eco.sdc
+read_extraction $::env(RESULTS_DIR)/$::env(TOP_ECO_SPEF)
 scale_layer_rc [file join [file dirname $::env(TOP_HOOKS_DIR)] layer_rc.tcl]
 source $::env(TOP_HOOKS_DIR)/route_layers.tcl
 set block [ord::get_db_block]
@@ -141,7 +210,7 @@ set divider_tap [$block findInst clock_tap_divider]
 set divider_clock [lsearch -inline [tree_sinks [[$divider_tap findITerm X] getNet]] */CLK]
 set cfg_sinks [tree_sinks [[[$block findInst u_clocks.u_cfg_clock_mux.u_cell] findITerm X] getNet]]
 set divider_offset [expr {[mean_arrival $cfg_sinks] - [clock_arrival $divider_clock]}]
-balance_taps 3 {} 0
+balance_taps 3 {} 0 partitions
 
 # This session's timer keeps clk_cfg's source latency from before any
 # change ahead of the divider, and a trial padded it by 0.9 ns in three
@@ -162,6 +231,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {![pad_clock_tap $divider_tap [expr {$core_mean - $cfg_mean}]]} break
 }
 repair_design_helper
+repair_extracted_loads slow sg13g2_buf_4
 repair_timing_helper -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
 repair_timing_helper -hold
 
@@ -224,4 +294,4 @@ global_connect
 if { ![design_is_routed] } {
   error "nets left unrouted after the ECO"
 }
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(TOP_ECO_OUT)
