@@ -6,7 +6,7 @@
 # timing view. A view written before the partition's tree has a min of 0,
 # and its data arcs then count from the pin with an ideal clock, so the
 # latency to balance against is 0. Otherwise it is the mean of min and max.
-proc zone_clock_range {liberty} {
+proc zone_clock_latency {liberty} {
   set file [open $liberty]
   set text [read $file]
   close $file
@@ -17,13 +17,8 @@ proc zone_clock_range {liberty} {
     }
     set latency($side) $value
   }
-  if {$latency(min) == 0.0} { return {0.0 0.0} }
-  return [list $latency(min) $latency(max)]
-}
-
-proc zone_clock_latency {liberty} {
-  lassign [zone_clock_range $liberty] low high
-  return [expr {($low + $high) / 2.0}]
+  if {$latency(min) == 0.0} { return 0.0 }
+  return [expr {($latency(min) + $latency(max)) / 2.0}]
 }
 
 # Clock pins below a net, through buffers and delay cells
@@ -131,13 +126,7 @@ proc report_clock_balance {} {
 # timer keeps clk_cfg's source latency from before the padding. Every register of the top and every one
 # inside a partition should see the clock at the same time, and a
 # partition's registers lie behind its pin by its view's latency.
-#
-# With reference "partitions" the target is the latest partition tap, and a
-# register tap sets it only where it lies more than half the partition's own
-# spread above, since each partition's sinks spread over that range anyway
-# and a late register tap would otherwise raise every partition and the
-# insertion with it.
-proc balance_taps {rounds update {divider 1} {reference all}} {
+proc balance_taps {rounds update {divider 1}} {
   set block [ord::get_db_block]
   set zone_latency [zone_clock_latency $::env(TOP_ZONE_SLOW_LIB)]
   utl::report [format "Partition clock latency from its view: %.3f ns" $zone_latency]
@@ -168,16 +157,8 @@ proc balance_taps {rounds update {divider 1} {reference all}} {
     # The target is the latest tap of the first round. It moves only when a
     # tap overshoots it by more than the tolerance, so that rounds converge.
     dict for {name value} $measured {
-      if {$reference eq "partitions" && ![string match clock_tap_u_zone* $name]} continue
       if {$round == 0 && (![info exists target] || $value > $target)} { set target $value }
       if {$round > 0 && $value > $target + 0.1} { set target $value }
-    }
-    if {$round == 0 && $reference eq "partitions"} {
-      lassign [zone_clock_range $::env(TOP_ZONE_SLOW_LIB)] low high
-      dict for {name value} $measured {
-        set reach [expr {$value - ($high - $low) / 2.0}]
-        if {![string match clock_tap_u_zone* $name] && $reach > $target} { set target $reach }
-      }
     }
     set report [format "Tap balance round %d, target %.3f ns:" $round $target]
     set changed 0

@@ -132,6 +132,70 @@ proc repair_extracted_loads {corner buffer} {
   utl::report "Extracted load: $resized drivers resized, $buffered buffered"
 }
 
+# Partition clock latency range (min and max) from its timing view
+proc zone_clock_range {liberty} {
+  set file [open $liberty]
+  set text [read $file]
+  close $file
+  set range {}
+  foreach side {min max} {
+    set pattern [format {timing_type\s*:\s*%s_clock_tree_path\s*;\s*cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*"([0-9.eE+-]+)"} $side]
+    if {![regexp $pattern $text -> value]} { error "no ${side}_clock_tree_path arc in $liberty" }
+    lappend range $value
+  }
+  return $range
+}
+
+# The taps were balanced on the placement estimate, and arrived up to
+# 0.5 ns apart once extracted. Early taps get more delay cells here, from
+# the extracted arrivals. The target is the latest partition tap, each
+# partition tap being its pin's arrival plus its view's mean latency. A
+# register tap raises the target only where it lies more than half the
+# partition's own spread above it, since the partitions' sinks spread over
+# that range anyway. Padding every tap up to the late column06 raised the
+# insertion to 5.111 ns in run top-route-5.
+proc balance_partition_taps {rounds} {
+  set block [ord::get_db_block]
+  lassign [zone_clock_range $::env(TOP_ZONE_SLOW_LIB)] low high
+  set zone_latency [expr {($low + $high) / 2.0}]
+  set zone_taps {}
+  set register_taps {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match clock_tap_u_zone* $name]} { lappend zone_taps $inst }
+    if {[string match clock_tap_column* $name] || $name eq "clock_tap_margin"} { lappend register_taps $inst }
+  }
+
+  for {set round 0} {$round < $rounds} {incr round} {
+    set measured [dict create]
+    foreach tap $zone_taps {
+      set pin [lsearch -inline [tree_sinks [[$tap findITerm X] getNet]] u_zone*/clk_core]
+      dict set measured [$tap getName] [expr {[clock_arrival $pin] + $zone_latency}]
+    }
+    foreach tap $register_taps {
+      dict set measured [$tap getName] [mean_arrival [tree_sinks [[$tap findITerm X] getNet]]]
+    }
+    if {$round == 0} {
+      foreach tap $zone_taps {
+        set value [dict get $measured [$tap getName]]
+        if {![info exists target] || $value > $target} { set target $value }
+      }
+      foreach tap $register_taps {
+        set reach [expr {[dict get $measured [$tap getName]] - ($high - $low) / 2.0}]
+        if {$reach > $target} { set target $reach }
+      }
+    }
+    set report [format "Tap balance round %d, target %.3f ns:" $round $target]
+    set changed 0
+    dict for {name value} $measured {
+      append report [format " %s %+.3f" [string range $name 10 end] [expr {$value - $target}]]
+      if {[pad_clock_tap [$block findInst $name] [expr {$target - $value}]]} { set changed 1 }
+    }
+    utl::report $report
+    if {!$changed} break
+  }
+}
+
 proc report_eco { label } {
   set reports $::env(REPORTS_DIR)
   utl::report "ECO $label, extracted"
@@ -203,14 +267,11 @@ global_route -start_incremental
 # wires that are laid again.
 est::set_parasitics_src placement
 
-# The taps were balanced on the placement estimate, and arrived up to
-# 0.4 ns apart once extracted. Early taps get more delay cells here, from
-# the extracted arrivals.
 set divider_tap [$block findInst clock_tap_divider]
 set divider_clock [lsearch -inline [tree_sinks [[$divider_tap findITerm X] getNet]] */CLK]
 set cfg_sinks [tree_sinks [[[$block findInst u_clocks.u_cfg_clock_mux.u_cell] findITerm X] getNet]]
 set divider_offset [expr {[mean_arrival $cfg_sinks] - [clock_arrival $divider_clock]}]
-balance_taps 3 {} 0 partitions
+balance_partition_taps 3
 
 # This session's timer keeps clk_cfg's source latency from before any
 # change ahead of the divider, and a trial padded it by 0.9 ns in three
