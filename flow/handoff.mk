@@ -30,7 +30,19 @@ HANDOFF_TOP_TYP_LIBS  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ
 
 # KIND:FILE of each view of level $(1), FILE relative to the level's folder
 handoff_views = gds:$(1).gds lef:$(1).lef $(foreach corner,$(HANDOFF_CORNERS),liberty_$(corner):$(1)_$(corner).lib) \
-                netlist:$(1).v spef:$(1).spef $(foreach mode,$(HANDOFF_MODES),sdc_$(mode):sdc/$(mode).sdc)
+                netlist:$(1).v $(foreach corner,$(HANDOFF_CORNERS),spef_$(corner):$(1)_$(corner).spef) \
+                $(foreach mode,$(HANDOFF_MODES),sdc_$(mode):sdc/$(mode).sdc)
+
+# The kit's extraction rules are nominal. Sign-off reads max RC at the slow
+# corner and min RC at the fast one as the capacitance times 1.12 and 0.88,
+# so each corner's SPEF is the extraction with its unit scaled to match.
+HANDOFF_SPEF_SCALE = slow:1.12 typ:1.00 fast:0.88
+
+# $(1) extraction, $(2) level folder and name stem
+handoff_spefs = for entry in $(HANDOFF_SPEF_SCALE); do \
+                  awk -v scale=$${entry\#*:} '!done && /^\*C_UNIT/ { printf "*C_UNIT %g %s\n", $$2 * scale, $$3; done = 1; next } { print }' \
+                    $(1) > $(2)_$${entry%:*}.spef || exit 1; \
+                done
 
 # --view arguments of the manifest generator for level $(1) from database $(2)
 handoff_manifest_views = $(foreach view,$(call handoff_views,$(1)), \
@@ -66,14 +78,14 @@ handoff: $(if $(filter $(ZONE_VIEWS_DIR),$(FINISH_VIEWS)),zone-views) top-final
 	cp $(FINISH_RESULTS)/pwb_top.lef  $(HANDOFF_TOP)/pwb_top.lef
 	for corner in $(HANDOFF_CORNERS); do cp $(FINISH_RESULTS)/pwb_top_$$corner.lib $(HANDOFF_TOP)/ || exit 1; done
 	cp $(FINISH_RESULTS)/6_final.v    $(HANDOFF_TOP)/pwb_top.v
-	cp $(FINISH_RESULTS)/6_final.spef $(HANDOFF_TOP)/pwb_top.spef
+	$(call handoff_spefs,$(FINISH_RESULTS)/6_final.spef,$(HANDOFF_TOP)/pwb_top)
 	cp $(foreach mode,$(HANDOFF_MODES),constraints/pwb_top/$(mode).sdc) $(HANDOFF_TOP)/sdc/
 
 	cp $(FINISH_ZONE_RESULTS)/6_final.gds  $(HANDOFF_ZONE)/pwb_zone.gds
 	cp $(FINISH_VIEWS)/pwb_zone.lef        $(HANDOFF_ZONE)/pwb_zone.lef
 	cp $(foreach corner,$(HANDOFF_CORNERS),$(FINISH_VIEWS)/pwb_zone_$(corner).lib) $(HANDOFF_ZONE)/
 	cp $(FINISH_ZONE_RESULTS)/6_final.v    $(HANDOFF_ZONE)/pwb_zone.v
-	cp $(FINISH_ZONE_RESULTS)/6_final.spef $(HANDOFF_ZONE)/pwb_zone.spef
+	$(call handoff_spefs,$(FINISH_ZONE_RESULTS)/6_final.spef,$(HANDOFF_ZONE)/pwb_zone)
 	cp $(foreach mode,$(HANDOFF_MODES),constraints/pwb_zone/$(mode).sdc) $(HANDOFF_ZONE)/sdc/
 
 	python3 scripts/handoff_manifest.py --root $(HANDOFF) --out $(HANDOFF_MANIFEST) \
