@@ -6,7 +6,7 @@ Tamega-PWB integration notes
 =======
 
 ``pwb_top`` is delivered as one hard block with a die of 4,823.04 x
-2,184.84 um (run ``top-route-5``), which holds the four zone-port partitions
+2,184.84 um (run ``top-route-7``), which holds the four zone-port partitions
 ``u_zone0`` to ``u_zone3``, their 20 SRAM macros and the fabric master. The
 zone DMA engines adjoin its south edge and the NoC router is reached from its
 north edge. The clock, the resets, the AXI4-Lite port and the test pins enter
@@ -48,22 +48,23 @@ Figure                                      Value              Run
 ==========================================  =================  ==================================
 Partition sinks from its clock pin          1.47 to 2.01 ns    zone-route-4, extracted
 Partition mean latency from its clock pin   1.89 ns            zone-route-5, extracted
-Partition sinks, flat                       4.319 to 5.111 ns  top-route-5 and zone-route-6,
+Partition sinks, flat                       4.419 to 5.089 ns  top-route-7 and zone-route-7,
                                                                extracted, flat clock check
-Top clk_core flops and latches, flat        up to 4.811 ns     top-route-5, extracted, flat
+Top clk_core flops and latches, flat        up to 4.862 ns     top-route-7, extracted, flat
                                                                clock check
-clk_cfg flops, flat                         4.466 to 4.517 ns  top-route-5, flat clock check
-clk_cfg divider clock pin                   2.914 ns           top-route-5, extracted, flat
+clk_cfg flops, flat                         4.595 to 4.659 ns  top-route-7, flat clock check
+clk_cfg divider clock pin                   3.058 ns           top-route-7, extracted, flat
                                                                clock check
-Skew over both levels, func                 0.792 ns           top-route-5 and zone-route-6,
+Skew over both levels, func                 0.670 ns           top-route-7 and zone-route-7,
                                                                extracted, flat clock check
 ==========================================  =================  ==================================
 
 The divider's clock pin is tapped early by design and launches data to no
 other register, since the divider is kept off the scan chains, so it stands
-outside the skew set in func. Skew and insertion are over their limits in
-the routed design (section 11), so the SoC balance is set from the closing
-run's mean arrival at the port registers.
+outside the skew set in every mode. Insertion (5.089 ns) and skew
+(0.670 ns) meet their limits in every mode, with 11 ps and 30 ps to spare,
+so the SoC balance is set from the mean arrival at the port registers of
+run ``top-route-7``.
 
 2.3 The AXI4-Lite master
 ------------------------
@@ -341,9 +342,10 @@ new views.
 10 Hand-off views
 =================
 
-``make handoff`` builds the following views of each level from the databases
-of the closing run into ``build/handoff``, and fails when any input is
-missing. The SRAM macros are taken from the PDK and are not part of the
+``make handoff`` builds the following views of each level from the final
+databases of the build into ``build/handoff``, and fails when any input is
+missing. The views of this delivery come from runs ``zone-route-7`` and
+``top-route-7`` (manifest at commit ``6c7a097``, 26 views). The SRAM macros are taken from the PDK and are not part of the
 hand-off.
 
 ==========  ==============================================  ================================================
@@ -356,7 +358,8 @@ Liberty     timing views at slow_1p08V_125C,                timing at the level 
             typ_1p20V_25C and fast_1p32V_m40C, one
             session each
 Netlist     final Verilog netlist of each level             simulation, equivalence and timing
-SPEF        parasitics of the final layout                  timing
+SPEF        parasitics of the final layout at the slow,     timing at the level above, one file per corner
+            typical and fast corners
 SDC         constraints of each level for func, shift,      timing in each mode
             mbist and capture
 Manifest    MANIFEST.json, with each view's path, size,     tracing each view to its run
@@ -364,9 +367,11 @@ Manifest    MANIFEST.json, with each view's path, size,     tracing each view to
             state of the checkout
 ==========  ==============================================  ================================================
 
-The kit gives one set of extraction rules, so each level has one SPEF at
-nominal RC. The sign-off command extracts its own maximum and minimum RC. The
-mode SDCs compute the port budgets with the sign-off command's SDC procedures
+The kit gives one set of extraction rules at nominal RC. The sign-off
+command reads maximum RC at the slow corner and minimum RC at the fast one as
+the extracted capacitance times 1.12 and 0.88, so the hand-off writes each
+level's extraction once per corner with its capacitance unit scaled by 1.12,
+1.00 and 0.88. The resistance is nominal in all three. The mode SDCs compute the port budgets with the sign-off command's SDC procedures
 (``at_mean_arrival``), which must be present where they are read.
 
 11 Known limitations
@@ -376,17 +381,13 @@ The design is not signed off. The misses that bear on integration are given
 below, each with its run, and every miss stands with its figure in
 ``signoff/pending``.
 
-* Top setup after extraction misses by 0.671 ns on 39 endpoints in func and
-  mbist, from the barrier's head to the read issue unit's fabric AR
-  registers (``top-route-5``).
-* Clock skew is 0.792 ns against 0.7 ns in func, set by the spread of the
-  partitions' own trees (4.319 to 5.111 ns flat), and insertion is
-  5.111 ns against 5.1 ns. In shift and capture, where ``clk_cfg`` is not
-  defined, the flat clock check counts the divider's clock pin and reads
-  2.197 ns (``top-route-5`` and ``zone-route-6``).
-* Capacitance is over the SDC's 300 fF on five top pins, up to 321.8 fF
-  (``top-route-5``). The partition meets every electrical limit.
-* Flat timing of both levels misses output hold at ``cfg_wready`` by
-  0.011 ns in shift and capture at the fast corner, which the top's own
-  sign-off run meets (``top-route-5`` and ``zone-route-6``).
-* The SPEF of the hand-off carries nominal RC only (section 10).
+* Top setup after extraction misses by 0.464 ns on 15 endpoints in func and
+  mbist, in the read issue unit's ``busy`` cone and into the barrier's head
+  registers (``top-route-7``). Shift and capture meet.
+* The strip's planned density is 41.3% against 40% at the frozen outline,
+  so the strip has less room to grow than planned.
+* The closing run's own top (``top-route-6``) also missed hold by 0.004 ns
+  at ``zone1_wdata[54]`` and broke the antenna rule on one clock net. The
+  delivered top, ``top-route-7``, meets both.
+* The SPEF of each corner scales the nominal extraction's capacitance and
+  keeps its resistance (section 10).

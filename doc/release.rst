@@ -30,7 +30,7 @@ pwb_zone
 pwb_top
 ==========  ==================  ==================  ==================
 
-The figures of the last recorded runs (``zone-route-5`` and ``top-route-3``)
+The figures of the last recorded runs (``zone-route-7`` and ``top-route-7``)
 and their misses are given in section 11 of the integration notes. No figure
 is carried here before the release runs.
 
@@ -55,5 +55,6 @@ pwb_top
 ===================
 
 Every open item stands with its figure in ``signoff/pending``. The hand-off
-SPEF carries nominal RC only, because the kit gives one set of extraction
-rules.
+SPEF of each corner scales the nominal extraction's capacitance as sign-off
+reads it and keeps its resistance, because the kit gives one set of
+extraction rules.

@@ -869,17 +869,19 @@ the other sinks. The divider is kept off the scan chains, and
 the divider launches no data. Its insertion still counts against the limit.
 
 The insertion of each sink of both levels is planned between 3.9 and 4.6
-ns, which meets both limits. The routed design does not meet that plan. At
-the slow corner, extracted and flat (run ``top-route-2``), the trunk takes
-2.8 ns to its last buffer and the partition tree 1.8 to 2.4 ns, so partition
-sinks lie between 4.66 and 5.55 ns and top flops reach 5.07 ns. The
-divider's clock pin is tapped early by design, at 2.82 ns, so that the
-``clk_cfg`` tree, which starts at the mux output in the strip, is built into
-the same window as ``clk_core``. Paths between the two clocks are timed as
-synchronous. The early tap sets the skew at 2.74 ns, against 0.90 ns over
-the other sinks. The top is timed with the clock latency of the partition
-from its timing view, and the project's flat timing checks the two levels
-together.
+ns, which meets both limits. The routed design comes closer to the limits
+than that plan. At the slow corner, extracted and flat (run ``top-route-7``),
+partition sinks lie between 4.419 and 5.089 ns and the top's flops reach
+4.862 ns, so the insertion is 5.089 ns and the skew 0.670 ns. The
+partition's own tree spreads 0.57 ns (1.220 to 1.793 ns in its timing view),
+and the repair stage after routing pads the clock taps so that the four
+partition pins arrive within 0.05 ns of each other and the top's registers
+lie within the partitions' spread. The divider's clock pin is tapped early
+by design, at 3.06 ns, so that the ``clk_cfg`` tree, which starts at the mux
+output in the strip, is built into the same window as ``clk_core``. Paths
+between the two clocks are timed as synchronous. The top is timed with the
+clock latency of the partition from its timing view, and the project's flat
+timing checks the two levels together.
 
 8 Power grid and IR drop
 ========================

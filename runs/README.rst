@@ -34,6 +34,9 @@ top-route-3     pwb_top   GDS, sign-off        -0.744    -55.7      +0.036     0
 zone-route-6    pwb_zone  GDS, sign-off        +0.136    0          +0.030     0          0      29,744 cells, 58.6% of core
 top-route-4     pwb_top   GDS, sign-off        -0.650    -3.60      -0.080     0          0      53,433 cells, die 4,823.04 x 2,184.84 um
 top-route-5     pwb_top   GDS, sign-off        -0.671    -3.64      +0.031     0          0      53,438 cells, die 4,823.04 x 2,184.84 um
+zone-route-7    pwb_zone  GDS, sign-off        +0.136    0          +0.030     0          0      29,744 cells, 58.6% of core
+top-route-6     pwb_top   GDS, sign-off        -0.538    -4.54      -0.004     0          0      53,508 cells, die 4,823.04 x 2,184.84 um
+top-route-7     pwb_top   GDS, sign-off        -0.464    -1.15      +0.044     0          0      53,535 cells, die 4,823.04 x 2,184.84 um
 ==============  ========  ===================  ========  =========  =========  =========  =====  ===========================
 
 Run ``zone-place-2 a`` is the flow of ``zone-place-1`` on the RTL of commit
@@ -63,7 +66,11 @@ commit ``7588666``. Run ``top-route-4`` is the flow of commit ``d874d4b``
 on the RTL of commit ``830141a`` and the views of ``zone-route-6``, and run
 ``top-route-5`` is ``top-route-4`` from its routed database on, with the
 repair stage of commit ``97e0f7e``. All three carry the sign-off command's
-figures. "n/r" marks a hold figure that the run did not report.
+figures. Runs ``zone-route-7`` and ``top-route-6`` are the closing run
+``closing-1``, one ``make signoff`` of commit ``b504d85`` from a clean
+checkout with an empty build folder, and run ``top-route-7`` is
+``top-route-6`` from its routed database on, with the repair stage of commit
+``76a8ebb``. All three carry the sign-off command's figures. "n/r" marks a hold figure that the run did not report.
 
 2 Records
 ---------
@@ -98,6 +105,11 @@ figures. "n/r" marks a hold figure that the run did not report.
 * ``top-route-5.rst``: the tracker's per-port B decode, estimates and repair
   at sign-off's corner capacitance, and the taps balanced after extraction
   (runs ``top-route-4`` and ``top-route-5``)
+* ``closing-1.rst``: one ``make signoff`` from a clean checkout, which
+  rebuilt the partition exactly and gave the top's reference (runs
+  ``zone-route-7`` and ``top-route-6``)
+* ``top-route-7.rst``: two repair rounds with extracted-load strengthening,
+  and the taps balanced to the partitions, which met the flat clock limits
 
 3 Pictures
 ----------
@@ -110,5 +122,5 @@ on run ``top-place-3``. ``pwb_zone_cts_overflow.png`` shows the overflow of
 ``zone-route-1`` after the tree, from the same script as the partition's
 other pictures. ``pwb_zone_route.png`` is the routed partition of run
 ``zone-route-6``, from ``make zone-route-image``, and ``pwb_top_route.png``
-the routed top of run ``top-route-5``, from the final report of the flow
-(reduced to 1,200 pixels wide).
+the routed top of run ``top-route-7``, from the final report of the flow
+(reduced to 1,200 pixels wide with ImageMagick).
