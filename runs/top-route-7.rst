@@ -66,8 +66,10 @@ The lines of the sign-off run that did not pass:
    OPEN  mutants      1 of 2 items passed
    SIGNOFF FAIL pwb_top (not signed off): 26 passed; failed: electrical; open: mutants, slack
 
-The electrical row was removed after the run, so the same database reads
-OPEN with the setup miss and the mutants. Hold, recovery, slew,
+The electrical row was removed after the run, and the electrical and slack
+checks run again alone with the new list (``--only electrical,slack``) gave
+PASS and OPEN, so the same database reads OPEN with the setup miss and the
+mutants. Hold, recovery, slew,
 capacitance, antennas, DRC, LVS, IR, gate simulation, bench, coverage,
 equivalence, crossings and clocks passed. The project's own checks and the
 gate simulations of ``make gatesim`` ran on this run's outputs with the
