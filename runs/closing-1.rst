@@ -94,3 +94,9 @@ scripts of commit ``b504d85``:
 * The top's stage stamps hold the checkout's absolute path, so a copy of
   this build folder reads as stale from any other path. ``top-route-7``
   was therefore built with its checkout mounted at this run's path.
+* A stricter copy of the kit's antenna deck, with the diode credit removed
+  as sign-off's help describes, ran once on this run's top GDS, outside the
+  repository. It flagged six gate pins (54 items over the upper layers), the
+  worst at 268 on Metal1 and Metal2 in the west margin, where sign-off also
+  found the clock net ``clknet_5_9_0_clock_tap_margin_net`` at 266. The
+  other five were not traced, and the deck was not run on ``top-route-7``.
