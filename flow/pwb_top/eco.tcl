@@ -125,7 +125,14 @@ proc repair_extracted_loads {corner buffer} {
     set box [$iterm getBBox]
     set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
                        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-    insert_buffer -net [[$iterm getNet] getName] -buffer_cell $buffer -location $location
+    # insert_buffer stops with a segmentation fault when it has to make up
+    # the buffer's and the net's names itself, so both are given.
+    set index 0
+    while {[$block findInst eco_load_buffer_$index] ne "NULL" || [$block findNet eco_load_net_$index] ne "NULL"} {
+      incr index
+    }
+    insert_buffer -net [[$iterm getNet] getName] -buffer_cell $buffer -location $location \
+      -buffer_name eco_load_buffer_$index -net_name eco_load_net_$index
     utl::report "Extracted load: $name $master buffered with $buffer"
     incr buffered
   }
