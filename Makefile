@@ -7,7 +7,7 @@ SHELL       := /bin/bash
 BUILD       ?= build
 THREADS     ?= 4
 
-.PHONY: all bench bench-zone mutants early ci signoff model clean
+.PHONY: all bench bench-zone mutants epochs-proof early ci signoff model clean
 
 all: bench
 
@@ -23,6 +23,11 @@ bench-zone:
 
 mutants:
 	signoff run signoff/pwb_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/mutants-top
+
+# The epoch counts of the RTL against their registered-flag form of commit
+# c22ae68 (specification, section 4.2)
+epochs-proof:
+	bash scripts/epochs_proof.sh $(BUILD)/epochs-proof
 
 include model/model.mk
 include flow/pwb_zone.mk

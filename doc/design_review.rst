@@ -224,11 +224,12 @@ one.
      - The tracker and the epoch counts are sized to the 32 lines of a
        partition, which gives 30,752 cells (Yosys, hierarchy kept). The top's
        own logic is then planned at its synthesized size in the present flow,
-       50,227 cells and 723,969 um2 (specification, section 1.2), and the
-       strip height follows its cell area (specification, section 6.4).
+       48,658 cells and 714,211 um2 (specification, section 1.2), and the
+       strip of the frozen outline holds its cell area (specification,
+       section 6.4).
      - sign-off size check of pwb_top (38,622 logic cells against 1.5 times
-       30,000 in run ``top-route-2``), top floorplan (strip of 457.38 um in
-       run ``top-route-2``)
+       30,000 in run ``top-route-2``), top floorplan (strip of 457.38 um at
+       39.4% with 20% growth in run ``top-route-9``)
      - covered
    * - R18
      - The partition's global-route estimate overflowed by 10,903 (Metal2

@@ -56,7 +56,7 @@ Level      Module    Cells   Area (um2)  Flops   Buffers  First     Sign-off
                                                           estimate  limit
 =========  ========  ======  ==========  ======  =======  ========  ========
 Partition  pwb_zone  22,685  430,066     5,684   1,815    16,000    32,000
-Top        pwb_top   50,227  723,969     7,107   11,429   15,000    30,000
+Top        pwb_top   48,658  714,211     6,992   11,349   15,000    30,000
 =========  ========  ======  ==========  ======  =======  ========  ========
 
 The five macros add 442,587 um2 to each partition. The sign-off size check
@@ -494,7 +494,7 @@ top_arbiter     grants whole lines into the fabric AW and W in two levels, a reg
 top_tracker     4 x LINES entries, one per fabric write ID {port, line} in use (zone ID, epoch and
                 valid), and the B input; a B whose line is LINES or more finds nothing outstanding
 top_epochs      per port and zone ID, the current epoch, an allocated flag, and for each of 4 epochs a
-                count of lines not yet completed with a count-is-one flag
+                count of lines not yet completed, whose zero and one flags are decoded from it
 top_barrier     3 read slots per port with their wait masks, released in order per port and ID into a
                 queue per port, and the cutting of reads into pieces
 top_read_issue  AR arbiter, read credits, order credits and the error beats of FIXED reads
@@ -516,7 +516,11 @@ which need one of 3 credits per port. The top registers each transfer before
 use.
 
 Per port and zone ID, the top keeps a current epoch (modulo 4), a flag that is
-set when a line is allocated, and a line count for each of the 4 epochs. The
+set when a line is allocated, and a line count for each of the 4 epochs. A
+count steps by one: up, bit b toggles when every lower bit is set; down, when
+every lower bit is clear. Its zero and one flags are decoded from it. Commit
+c22ae68 kept the one flag in a register and stepped the count with an adder;
+``make epochs-proof`` proves the two forms equal in every reachable state. The
 epoch rule is as follows:
 
 1. An allocation event writes the tracker entry of {port, line} with the
@@ -554,7 +558,7 @@ Edge      Work
 ========  ============================================================================================
 k         fab_bvalid, fab_bid and fab_bresp registered at the port (cycle 0)
 k + 1     tracker entry registered with port, zone ID and epoch decoded, and the entry's valid cleared
-k + 2     count and count-is-one flag updated, the held read released when its mask empties, and the
+k + 2     count updated, the held read released when its mask empties, and the
           line-free event (cpl) registered
 k + 3     fab_arvalid high, when the AR channel is free
 ========  ============================================================================================
@@ -776,27 +780,30 @@ Channels        39.84 um                  the largest whole number of sites with
                                           signal, because all partition pins are on the north and south
                                           edges.
 Core width      4,772.16 um               100.32 + 4 x 1,138.08 + 3 x 39.84
-Strip height    457.38 um                 121 rows, the frozen outline, which binds the cell term below
+Strip height    457.38 um                 121 rows, the frozen outline, which holds the cell term below
 Core height     2,131.92 um               45.36 + 1,629.18 + 457.38
 Core margin     25.44 um, 26.46 um        25 um rounded up to sites and rows
 Die             4,823.04 x 2,184.84 um    ratio 2.21:1
 ==============  ========================  ==============================================================
 
-The strip height is the larger of a floor of 400 um, set for the
-partition-bus wires (design review R12), and a cell term, rounded up to whole
-rows. It is then held to the 121 rows (457.38 um) of the frozen outline,
-because the die area is a sign-off goal. The cell term is 1.2 x cell area /
+The strip takes the 121 rows (457.38 um) of the frozen outline, because the
+die area is a sign-off goal and chip integration plans with that outline. The
+outline must hold the larger of a floor of 400 um, set for the partition-bus
+wires (design review R12), and a cell term, rounded up to whole rows, and the
+floorplan warns when it does not. The cell term is 1.2 x cell area /
 (0.40 x core width), which places the top's own cells at a density of 40%
 after 20% is added for the clock tree and timing repair. The cell area is
 taken as the floorplan leaves it, with the synthesis buffers removed and
 every flop counted at the size of its scan flop.
 
-In run ``top-route-3`` the cell term exceeds the outline, so the outline
-binds. The top floorplan check of the project reads 34.1% of the strip at the
-floorplan and 40.9% with the 20% growth, which would need a strip of about
-468 um at 40%. The 40% planning figure is therefore missed at the frozen
-outline. The limit is kept, and the miss stays open. Routing needs far less
-than the cells. Global route after the clock tree used 21.9% of the tracks on
+Until commit c22ae68 the cell term exceeded the outline: the top floorplan
+check of the project read 34.4% of the strip at the floorplan and 41.3% with
+the 20% growth in the closing run ``closing-2``. The epoch counts then lost
+their registered one flags, which are decoded from the counts, and their
+adders, which became toggle chains (section 4.2), and the top's cells at the
+floorplan fell from 751,896 to 716,505 um2. The cell term is now 450.4 um, and
+the check reads 32.8% and 39.4% at the outline (run ``top-route-9``). Routing
+needs far less than the cells. Global route after the clock tree used 21.9% of the tracks on
 Metal2 to Metal5 with no overflow (run ``top-route-2``, on the same strip).
 
 The port buffers of the zone ports stand in the south margin, with each top

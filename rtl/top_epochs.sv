@@ -129,11 +129,13 @@ module top_epochs #(
   logic [3:0][15:0][3:0]             count_one;
   logic [3:0][15:0][3:0]             count_zero;
 
+  // The zero and one flags are decoded from the count itself.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       for (int i = 0; i < 16; i++) begin
         for (int e = 0; e < 4; e++) begin
           count_zero[p][i][e] = (count[p][i][e] == '0);
+          count_one[p][i][e]  = (count[p][i][e] == WIDTH'(1));
         end
       end
     end
@@ -184,6 +186,7 @@ module top_epochs #(
   logic [3:0][15:0][3:0]  count_one_next;
   logic [3:0][15:0][3:0]  count_zero_next;
   logic [3:0][15:0][3:0][WIDTH-1:0]  count_next;
+  logic [3:0][15:0][3:0][WIDTH-1:0]  count_step;
   logic [3:0][15:0][1:0]  current_next;
   logic [3:0][15:0]       allocated_next;
 
@@ -205,8 +208,14 @@ module top_epochs #(
           count_next[p][i][e]      = count[p][i][e];
           count_one_next[p][i][e]  = count_one[p][i][e];
           count_zero_next[p][i][e] = count_zero[p][i][e];
+          // Counting up, bit b toggles when every bit below it is set;
+          // counting down, when every bit below it is clear.
+          count_step[p][i][e][0] = 1'b1;
+          for (int b = 1; b < WIDTH; b++) begin
+            count_step[p][i][e][b] = count_step[p][i][e][b-1] & (count[p][i][e][b-1] ^ count_dec[p][i][e]);
+          end
           if (count_inc[p][i][e] != count_dec[p][i][e]) begin
-            count_next[p][i][e]      = count[p][i][e] + {{(WIDTH-1){count_dec[p][i][e]}}, 1'b1};
+            count_next[p][i][e]      = count[p][i][e] ^ count_step[p][i][e];
             count_one_next[p][i][e]  = count_dec[p][i][e] ? (count[p][i][e] == WIDTH'(2)) : count_zero[p][i][e];
             count_zero_next[p][i][e] = count_dec[p][i][e] & count_one[p][i][e];
           end
@@ -217,7 +226,6 @@ module top_epochs #(
 
   for (genvar p = 0; p < 4; p++) begin : g_state
     logic [15:0][3:0][WIDTH-1:0]  count_q;
-    logic [15:0][3:0]             one_q;
     logic [15:0][1:0]             current_q;
     logic [15:0]                  allocated_q;
     logic [1:0]                   lookup_current_q;
@@ -229,12 +237,10 @@ module top_epochs #(
     always_ff @(posedge clk or negedge rst_n[p]) begin
       if (!rst_n[p]) begin
         count_q     <= '0;
-        one_q       <= '0;
         current_q   <= '0;
         allocated_q <= '0;
       end else begin
         count_q     <= count_next[p];
-        one_q       <= count_one_next[p];
         current_q   <= current_next[p];
         allocated_q <= allocated_next[p];
       end
@@ -258,7 +264,6 @@ module top_epochs #(
     end
 
     assign count[p]             = count_q;
-    assign count_one[p]         = one_q;
     assign current[p]           = current_q;
     assign allocated[p]         = allocated_q;
     assign ord_current_q[p]     = lookup_current_q;

@@ -60,14 +60,15 @@ export SDC_FILE = $(TOP_SDC)
 # ----------------------------------------------------------------------------
 
 # Die and core are set by floorplan_size.tcl from the partition outline.
-# The strip is the taller of two heights, held to the frozen outline:
+# The strip takes the height of the frozen outline, which must hold both the
+# floor and the cell term:
 #   plan     400 um
-#   cells    1.2 x 731,497 um2 / (0.40 x 4,772.16 um) = 459.9 um, for the
+#   cells    1.2 x 716,505 um2 / (0.40 x 4,772.16 um) = 450.4 um, for the
 #            cells as the floorplan leaves them (scan flops in, synthesis
 #            buffers out) with the tree and repair allowed for
 #   outline  457.38 um (121 rows), the strip of the frozen die of
 #            4,823.04 x 2,184.84 um, whose area is a sign-off goal
-# The outline binds, so the strip's planned density is 40.25% against 40%.
+# The strip's planned density is then 39.4% against 40%.
 # Global route after the tree used 21.9% of the tracks on this strip in
 # top-route-2, so routing asks for less than the cells.
 export STRIP_HEIGHT_MIN    = 400
@@ -110,12 +111,14 @@ export PLACE_DENSITY                = 0.65
 # global route after placement judges congestion.
 export GPL_ROUTABILITY_DRIVEN       = 0
 
-# One timing-driven reweight, with the resizer's changes undone, because a
+# Four timing-driven reweights, with the resizer's changes undone, because a
 # kept repair on the spread strip ran for over ten minutes without an end.
-# Repair proper follows detailed placement.
+# The weight of the worst nets is raised from 1.9 to 5, so that the read
+# loop's cells are drawn together. Repair proper follows detailed placement.
 export GPL_TIMING_DRIVEN            = 1
 export GPL_KEEP_OVERFLOW            = 0
-export GLOBAL_PLACEMENT_ARGS        = -timing_driven_net_reweight_overflow {64}
+export GLOBAL_PLACEMENT_ARGS        = -timing_driven_net_reweight_overflow {79 64 49 29} \
+                                      -timing_driven_net_weight_max 5
 export TNS_END_PERCENT              = 10
 
 export POST_DETAIL_PLACE_TCL        = $(TOP_HOOKS)/connect_supply.tcl

@@ -77,9 +77,15 @@ set core_width   [snap_up $core_width $site_width]
 # The clock tree and timing repair add about 20% to the cells with scan flops.
 set south_margin [expr { $::env(SOUTH_MARGIN_ROWS) * $row_height }]
 set strip_cells  [expr { 1.2 * $scan_area / ($::env(STRIP_UTILIZATION) * $core_width) }]
-set strip_height [expr { max($::env(STRIP_HEIGHT_MIN), $strip_cells) }]
-set strip_height [snap_up $strip_height $row_height]
-set strip_height [expr { min($strip_height, [snap_down $::env(STRIP_HEIGHT_MAX) $row_height]) }]
+# The strip takes the height of the frozen outline, STRIP_HEIGHT_MAX, so that
+# the die stays as chip integration has it. The floor and the cell term are
+# held against it, and a strip lower than either is reported.
+set strip_need   [snap_up [expr { max($::env(STRIP_HEIGHT_MIN), $strip_cells) }] $row_height]
+set strip_height [snap_down $::env(STRIP_HEIGHT_MAX) $row_height]
+if { $strip_height < $strip_need } {
+  utl::warn FLW 3 [format "The outline's strip of %.2f um is lower than the %.2f um that the cells and the floor need" \
+    $strip_height $strip_need]
+}
 set zone_rows    [snap_up $zone_height $row_height]
 set core_height  [expr { $south_margin + $zone_rows + $strip_height }]
 
