@@ -801,7 +801,7 @@ check of the project read 34.4% of the strip at the floorplan and 41.3% with
 the 20% growth in the closing run ``closing-2``. The epoch counts then lost
 their registered one flags, which are decoded from the counts, and their
 adders, which became toggle chains (section 4.2), and the top's cells at the
-floorplan fell from 751,896 to 716,505 um2. The cell term is now 450.4 um, and
+floorplan fell from 751,896 to 716,505 um2. The cell term is now 450.1 um, and
 the check reads 32.8% and 39.4% at the outline (run ``top-route-9``). Routing
 needs far less than the cells. Global route after the clock tree used 21.9% of the tracks on
 Metal2 to Metal5 with no overflow (run ``top-route-2``, on the same strip).
@@ -816,6 +816,14 @@ the partitions and the channels are blocked, so that the B-to-release loop
 gathers at the centre. The holds and blockages are released before timing
 repair. The partitions are hard blocks on Metal1 to Metal5, so top signals
 route only in the strip, the margins and the channels.
+
+The strip's read loop runs across it in one cycle, and the kit has its nand3
+and nand4 gates in one drive strength only. Under the Liberty's 2.5 ns limit,
+placement repair left such gates driving up to 140 fF of strip wire at 1.6 to
+1.9 ns of transition. The top's flow constraints therefore hold every net to
+1.0 ns, so that repair buffers those wires; on one floorplan the placement's
+worst setup slack went from -0.417 to -0.093 ns (run ``top-route-9``).
+Sign-off keeps the Liberty's limit.
 
 6.5 Pins by edge
 ----------------

@@ -28,6 +28,13 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports -filter "direction == output" fab_*]
 
+# The flow holds every net to 1.0 ns of transition, a seventh of the cycle.
+# The kit has its nand3 and nand4 in one drive strength only, and under the
+# Liberty's 2.5 ns placement repair left such gates of the read issue unit
+# driving up to 140 fF of strip wire at 1.6 to 1.9 ns. Sign-off keeps the
+# Liberty's limit.
+set_max_transition 1.0 [current_design]
+
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------

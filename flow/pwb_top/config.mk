@@ -63,7 +63,7 @@ export SDC_FILE = $(TOP_SDC)
 # The strip takes the height of the frozen outline, which must hold both the
 # floor and the cell term:
 #   plan     400 um
-#   cells    1.2 x 716,505 um2 / (0.40 x 4,772.16 um) = 450.4 um, for the
+#   cells    1.2 x cell area / (0.40 x 4,772.16 um) = 450.1 um, for the
 #            cells as the floorplan leaves them (scan flops in, synthesis
 #            buffers out) with the tree and repair allowed for
 #   outline  457.38 um (121 rows), the strip of the frozen die of
@@ -111,14 +111,12 @@ export PLACE_DENSITY                = 0.65
 # global route after placement judges congestion.
 export GPL_ROUTABILITY_DRIVEN       = 0
 
-# Four timing-driven reweights, with the resizer's changes undone, because a
+# One timing-driven reweight, with the resizer's changes undone, because a
 # kept repair on the spread strip ran for over ten minutes without an end.
-# The weight of the worst nets is raised from 1.9 to 5, so that the read
-# loop's cells are drawn together. Repair proper follows detailed placement.
+# Repair proper follows detailed placement.
 export GPL_TIMING_DRIVEN            = 1
 export GPL_KEEP_OVERFLOW            = 0
-export GLOBAL_PLACEMENT_ARGS        = -timing_driven_net_reweight_overflow {79 64 49 29} \
-                                      -timing_driven_net_weight_max 5
+export GLOBAL_PLACEMENT_ARGS        = -timing_driven_net_reweight_overflow {64}
 export TNS_END_PERCENT              = 10
 
 export POST_DETAIL_PLACE_TCL        = $(TOP_HOOKS)/connect_supply.tcl
