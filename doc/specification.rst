@@ -821,9 +821,11 @@ The strip's read loop runs across it in one cycle, and the kit has its nand3
 and nand4 gates in one drive strength only. Under the Liberty's 2.5 ns limit,
 placement repair left such gates driving up to 140 fF of strip wire at 1.6 to
 1.9 ns of transition. The top's flow constraints therefore hold every net to
-1.0 ns, so that repair buffers those wires; on one floorplan the placement's
-worst setup slack went from -0.417 to -0.093 ns (run ``top-route-9``).
-Sign-off keeps the Liberty's limit.
+1.0 ns through placement and the clock tree, so that repair buffers those
+wires; on one floorplan the placement's worst setup slack went from -0.417 to
+-0.093 ns (run ``top-route-9``). From global routing on, nets take the
+Liberty's limit again, because nets from the south margin to the strip cross
+a partition, where no buffer can stand. Sign-off keeps the Liberty's limit.
 
 6.5 Pins by edge
 ----------------

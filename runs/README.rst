@@ -37,6 +37,9 @@ top-route-5     pwb_top   GDS, sign-off        -0.671    -3.64      +0.031     0
 zone-route-7    pwb_zone  GDS, sign-off        +0.136    0          +0.030     0          0      29,744 cells, 58.6% of core
 top-route-6     pwb_top   GDS, sign-off        -0.538    -4.54      -0.004     0          0      53,508 cells, die 4,823.04 x 2,184.84 um
 top-route-7     pwb_top   GDS, sign-off        -0.464    -1.15      +0.044     0          0      53,535 cells, die 4,823.04 x 2,184.84 um
+zone-route-8    pwb_zone  GDS, sign-off        +0.136    0          +0.030     0          0      29,744 cells, 58.6% of core
+top-route-8     pwb_top   GDS, sign-off        -0.388    -5.94      +0.042     0          0      53,581 cells, die 4,823.04 x 2,184.84 um
+top-route-9     pwb_top   detailed route       -0.53     -34.57     +0.07      0          0      39.4% strip with growth
 ==============  ========  ===================  ========  =========  =========  =========  =====  ===========================
 
 Run ``zone-place-2 a`` is the flow of ``zone-place-1`` on the RTL of commit
@@ -70,7 +73,16 @@ figures. Runs ``zone-route-7`` and ``top-route-6`` are the closing run
 ``closing-1``, one ``make signoff`` of commit ``b504d85`` from a clean
 checkout with an empty build folder, and run ``top-route-7`` is
 ``top-route-6`` from its routed database on, with the repair stage of commit
-``76a8ebb``. All three carry the sign-off command's figures. "n/r" marks a hold figure that the run did not report.
+``76a8ebb``. All three carry the sign-off command's figures. Runs
+``zone-route-8`` and ``top-route-8`` are the closing run ``closing-2``, one
+``make signoff`` of commit ``c22ae68`` from a clean checkout with an empty
+build folder, which stopped in the top's repair stage and was resumed on
+the same build folder at commit ``904c90c``; both carry the sign-off
+command's figures. Run ``top-route-9`` is commit ``553242f`` on the views of
+``zone-route-8``. It stopped in the repair stage, and its figures are those
+of that stage's extraction of the routed top, before repair; its area
+figure is the strip's planned density. "n/r" marks a hold figure that the
+run did not report.
 
 2 Records
 ---------
@@ -110,6 +122,12 @@ checkout with an empty build folder, and run ``top-route-7`` is
   ``zone-route-7`` and ``top-route-6``)
 * ``top-route-7.rst``: two repair rounds with extracted-load strengthening,
   and the taps balanced to the partitions, which met the flat clock limits
+* ``closing-2.rst``: the second ``make signoff`` from a clean checkout, its
+  stop in the top's repair stage and the fix (runs ``zone-route-8`` and
+  ``top-route-8``)
+* ``top-route-9.rst``: the epoch counts decoded, which brings the strip
+  within its planned density, the 1.0 ns transition limit through
+  placement, and the repair stage's stop in the timer
 
 3 Pictures
 ----------
@@ -122,5 +140,5 @@ on run ``top-place-3``. ``pwb_zone_cts_overflow.png`` shows the overflow of
 ``zone-route-1`` after the tree, from the same script as the partition's
 other pictures. ``pwb_zone_route.png`` is the routed partition of run
 ``zone-route-6``, from ``make zone-route-image``, and ``pwb_top_route.png``
-the routed top of run ``top-route-7``, from the final report of the flow
+the routed top of run ``top-route-8``, from the final report of the flow
 (reduced to 1,200 pixels wide with ImageMagick).

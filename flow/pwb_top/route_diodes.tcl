@@ -7,10 +7,11 @@
 # output drives, before global routing.
 
 # The flow's 1.0 ns transition limit (flow.sdc) serves placement and the
-# tree. From global routing on, nets take the Liberty's limit again, because
-# the scan nets from the south margin to the strip cross a partition, where
-# no buffer can stand (DPL-0036 at the first global routing of run
-# top-route-9). A design limit above the Liberty's leaves the Liberty's.
+# tree. From global routing on, nets take the Liberty's limit again: nets
+# from the south margin to the strip cross a partition, where no buffer can
+# stand, and at the first global routing of run top-route-9 a buffer that
+# repair added could not be legalized (DPL-0036). A design limit above the
+# Liberty's leaves the Liberty's.
 set_max_transition 10.0 [current_design]
 
 source $::env(TOP_HOOKS_DIR)/keep_out.tcl
