@@ -278,7 +278,19 @@ set divider_tap [$block findInst clock_tap_divider]
 set divider_clock [lsearch -inline [tree_sinks [[$divider_tap findITerm X] getNet]] */CLK]
 set cfg_sinks [tree_sinks [[[$block findInst u_clocks.u_cfg_clock_mux.u_cell] findITerm X] getNet]]
 set divider_offset [expr {[mean_arrival $cfg_sinks] - [clock_arrival $divider_clock]}]
-balance_partition_taps 3
+# One round each for the taps and the divider. Delay cells added in this
+# session stand stacked at their driver and unrouted, and the timer reads
+# them well under their delay: in the closing run closing-2, three rounds
+# took u_zone0's tap from -0.294 to -0.064 ns of the 4.520 ns target on the
+# session's own figures, while the next extraction put it at +0.152 ns, and
+# column00 went from -0.176 to -0.054 in the session and to +0.145 once
+# extracted. The cells' table delays (cts_balance.tcl) summed to 0.44 and
+# 0.32 ns, and the two taps' extracted arrivals rose by 0.446 and 0.321 ns
+# from one extraction to the next, so one round on the table
+# lands each tap within a table step below its target, and the next
+# session's target is no longer raised by an overshoot (flat insertion
+# 5.192 ns against 5.1 ns in closing-2).
+balance_partition_taps 1
 
 # This session's timer keeps clk_cfg's source latency from before any
 # change ahead of the divider, and a trial padded it by 0.9 ns in three
@@ -292,12 +304,19 @@ foreach inst [$block getInsts] {
     lappend core_sinks {*}[tree_sinks [[$inst findITerm X] getNet]]
   }
 }
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 1} {incr round} {
   set core_mean [mean_arrival $core_sinks]
   set cfg_mean [expr {[clock_arrival $divider_clock] + $divider_offset}]
   utl::report [format "Divider round %d: clk_core registers %.3f ns, clk_cfg registers %.3f ns" $round $core_mean $cfg_mean]
   if {![pad_clock_tap $divider_tap [expr {$core_mean - $cfg_mean}]]} break
 }
+
+# Delay cells ahead of the divider's clock pin leave the timer's search
+# for clk_cfg from before them, and the first backward search after that
+# stops on an assertion (RequiredVisitor, run top-route-9). Delays and
+# arrivals are therefore found again from scratch before any repair.
+sta::delays_invalid
+sta::arrivals_invalid
 repair_design_helper
 repair_extracted_loads slow sg13g2_buf_4
 repair_timing_helper -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal

@@ -53,6 +53,22 @@ foreach zone [$block getInsts] {
 }
 utl::report "Antenna diodes at partition pins: $count"
 
+# The divider's output reaches the clk_cfg mux on a long Metal2 run. In
+# the closing run closing-2 it broke the ratio at the mux's A0 (217.33
+# against 200), and each round of the repair stage's antenna repair added
+# a diode that left the pin's own metal unprotected. A diode stands beside
+# each of the mux's clock inputs from the start, so that the router joins
+# it to the pin on the same metal.
+set clock_mux [$block findInst u_clocks.u_cfg_clock_mux.u_cell]
+if {$clock_mux eq "NULL"} { error "route_diodes: no clk_cfg mux cell" }
+lassign [$clock_mux getLocation] mux_x mux_y
+foreach pin {A0 A1} {
+  set net [[$clock_mux findITerm $pin] getNet]
+  if {$net eq "NULL"} { error "route_diodes: clk_cfg mux $pin unconnected" }
+  place_diode $block $diode "antenna_clock_mux_$pin" $net $mux_x $mux_y
+}
+utl::report "Antenna diodes at the clk_cfg mux: 2"
+
 global_connect
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
