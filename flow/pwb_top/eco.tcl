@@ -270,8 +270,13 @@ global_route -start_incremental
 # repair_design cannot rebuild a routed net from its wires (RSZ-0074), so it
 # buffers on Steiner trees of the placement. repair_timing takes the
 # extracted loads of the routed nets by itself. Every violating endpoint is
-# repaired here, not the flow's share of them, with 50 ps kept for the
-# wires that are laid again.
+# repaired here, not the flow's share of them. Nets that repair changes are
+# judged on their placement estimate until they are routed and extracted
+# again, and read light: on the routed top of run top-route-9 a repair to
+# 50 ps of margin ended with every func endpoint met in the session and
+# -0.29 ns on 55 endpoints once extracted. Setup is therefore repaired to
+# 0.4 ns of margin, which gave -0.16 ns on 20 endpoints on the same
+# database after one round.
 est::set_parasitics_src placement
 
 set divider_tap [$block findInst clock_tap_divider]
@@ -319,7 +324,7 @@ sta::delays_invalid
 sta::arrivals_invalid
 repair_design_helper
 repair_extracted_loads slow sg13g2_buf_4
-repair_timing_helper -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+repair_timing_helper -setup -setup_margin 0.4 -repair_tns 100 -skip_buffer_removal
 repair_timing_helper -hold
 
 # Cells that repair left alone are locked, so that legalization moves only
