@@ -64,7 +64,11 @@ other register, since the divider is kept off the scan chains, so it stands
 outside the skew set in every mode. Insertion (5.089 ns) and skew
 (0.670 ns) meet their limits in every mode, with 11 ps and 30 ps to spare,
 so the SoC balance is set from the mean arrival at the port registers of
-run ``top-route-7``.
+run ``top-route-7``. The top of the closing run ``closing-3`` (run
+``top-route-10``) misses both at the slow corner, with 5.259 ns at a
+``u_zone1`` flop and 0.788 ns, and meets both at the fast one (2.442 ns and
+0.576 ns); its tree left the partition taps up to 0.705 ns apart before
+the repair stage balanced them (section 11).
 
 2.3 The AXI4-Lite master
 ------------------------
@@ -344,8 +348,9 @@ new views.
 
 ``make handoff`` builds the following views of each level from the final
 databases of the build into ``build/handoff``, and fails when any input is
-missing. The views of this delivery come from runs ``zone-route-7`` and
-``top-route-7`` (manifest at commit ``6c7a097``, 26 views). The SRAM macros are taken from the PDK and are not part of the
+missing. The views last built come from runs ``zone-route-9`` and
+``top-route-10`` of the closing run ``closing-3`` (manifest at commit
+``f0982bf``, checkout clean, 26 views). The SRAM macros are taken from the PDK and are not part of the
 hand-off.
 
 ==========  ==============================================  ================================================
@@ -381,13 +386,16 @@ The design is not signed off. The misses that bear on integration are given
 below, each with its run, and every miss stands with its figure in
 ``signoff/pending``.
 
-* Top setup after extraction misses by 0.464 ns on 15 endpoints in func and
-  mbist, in the read issue unit's ``busy`` cone and into the barrier's head
-  registers (``top-route-7``). Shift and capture meet.
-* The strip's planned density is 41.3% against 40% at the frozen outline,
-  so the strip has less room to grow than planned.
-* The closing run's own top (``top-route-6``) also missed hold by 0.004 ns
-  at ``zone1_wdata[54]`` and broke the antenna rule on one clock net. The
-  delivered top, ``top-route-7``, meets both.
+* Top setup after extraction misses by 0.411 ns on 101 endpoints in func
+  and mbist, from ``u_zone0``'s ``drn_valid`` into the arbiter's west
+  stage (``top-route-10``). In
+  shift and capture the test-mode reset wire from ``rst_core_n`` to
+  ``u_zone3`` misses its 3.0 ns bound by 0.225 ns; flat, it meets.
+* Top hold misses by 3.6 ps at the fast corner on one ``clk_cfg`` to
+  ``clk_core`` crossing in the register block (``error_clear_seen``), and
+  by 0.8 ps at ``zone2_wdata[25]`` in shift and capture.
+* Two clock buffers under the ``column00`` tap drive 16 loads against the
+  Liberty's limit of 8.
+* Flat clock insertion and skew miss at the slow corner (section 2.2).
 * The SPEF of each corner scales the nominal extraction's capacitance and
   keeps its resistance (section 10).

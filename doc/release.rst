@@ -30,7 +30,7 @@ pwb_zone
 pwb_top
 ==========  ==================  ==================  ==================
 
-The figures of the last recorded runs (``zone-route-7`` and ``top-route-7``)
+The figures of the last recorded runs (``zone-route-9`` and ``top-route-10``)
 and their misses are given in section 11 of the integration notes. No figure
 is carried here before the release runs.
 

@@ -40,6 +40,8 @@ top-route-7     pwb_top   GDS, sign-off        -0.464    -1.15      +0.044     0
 zone-route-8    pwb_zone  GDS, sign-off        +0.136    0          +0.030     0          0      29,744 cells, 58.6% of core
 top-route-8     pwb_top   GDS, sign-off        -0.388    -5.94      +0.042     0          0      53,581 cells, die 4,823.04 x 2,184.84 um
 top-route-9     pwb_top   detailed route       -0.53     -34.57     +0.07      0          0      39.4% strip with growth
+zone-route-9    pwb_zone  GDS, sign-off        +0.136    0          +0.030     0          0      29,744 cells, 58.6% of core
+top-route-10    pwb_top   GDS, sign-off        -0.411    -10.08     -0.004     0          0      51,859 cells, die 4,823.04 x 2,184.84 um
 ==============  ========  ===================  ========  =========  =========  =========  =====  ===========================
 
 Run ``zone-place-2 a`` is the flow of ``zone-place-1`` on the RTL of commit
@@ -81,8 +83,11 @@ the same build folder at commit ``904c90c``; both carry the sign-off
 command's figures. Run ``top-route-9`` is commit ``553242f`` on the views of
 ``zone-route-8``. It stopped in the repair stage, and its figures are those
 of that stage's extraction of the routed top, before repair; its area
-figure is the strip's planned density. "n/r" marks a hold figure that the
-run did not report.
+figure is the strip's planned density. Runs ``zone-route-9`` and
+``top-route-10`` are the closing run ``closing-3``, one ``make signoff`` of
+commit ``f0982bf`` from a clean checkout with an empty build folder, which
+ran to the end; both carry the sign-off command's figures. "n/r" marks a
+hold figure that the run did not report.
 
 2 Records
 ---------
@@ -128,6 +133,10 @@ run did not report.
 * ``top-route-9.rst``: the epoch counts decoded, which brings the strip
   within its planned density, the 1.0 ns transition limit through
   placement, and the repair stage's stop in the timer
+* ``closing-3.rst``: the third ``make signoff`` from a clean checkout, the
+  repair stage's timer fix, the closed antenna and recovery misses, and
+  repair to a wider setup margin (runs ``zone-route-9`` and
+  ``top-route-10``)
 
 3 Pictures
 ----------
@@ -140,5 +149,5 @@ on run ``top-place-3``. ``pwb_zone_cts_overflow.png`` shows the overflow of
 ``zone-route-1`` after the tree, from the same script as the partition's
 other pictures. ``pwb_zone_route.png`` is the routed partition of run
 ``zone-route-6``, from ``make zone-route-image``, and ``pwb_top_route.png``
-the routed top of run ``top-route-8``, from the final report of the flow
+the routed top of run ``top-route-10``, from the final report of the flow
 (reduced to 1,200 pixels wide with ImageMagick).
