@@ -71,9 +71,13 @@ FINISH_DRT_VARS = \
   MAX_REPAIR_ANTENNAS_ITER_DRT=1 \
   FILL_CELLS="$(FINISH_FILL_CELLS)"
 
+# The ECO's detailed routing stops after 12 iterations, then lays the nets
+# at the markers left again, twice at most (eco.tcl).
 FINISH_ECO_VARS = \
   $(FINISH_ROUTE_VARS) \
   MAX_REPAIR_ANTENNAS_ITER_DRT=3 \
+  TOP_ECO_DRT_ITERATIONS=12 \
+  TOP_ECO_DRT_PASSES=2 \
   FILL_CELLS="$(FINISH_FILL_CELLS)"
 
 # Without the partition's routed layout the top GDS holds an empty pwb_zone

@@ -409,12 +409,74 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco.rp
 # ----------------------------------------------------------------------------
 # Detailed routing and antennas
 # ----------------------------------------------------------------------------
-set route_args [list -output_drc $reports/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-                  -verbose 1]
-detailed_route {*}$route_args
+# The router's search is bounded. In closing-4's second repair round one or
+# two markers on Metal2 stayed through more than 35 iterations of up to 8
+# minutes each, where closing-3's rounds met in 5 to 15. After the bound,
+# the wires of the signal nets at the markers that are left are taken up,
+# and the router lays them again from their guides with a fresh search.
+# Markers left after the last pass stay in the report and the database,
+# for the final check and the sign-off to count.
+set eco_drc_report $reports/5_4_eco_drc.rpt
+set route_args [list -output_drc $eco_drc_report -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+                  -verbose 1 -droute_end_iter $::env(TOP_ECO_DRT_ITERATIONS)]
+
+# Signal nets named by the router's marker report, one marker a record:
+#   violation type: Short
+#           srcs: net:net17062 net:net16470
+#           bbox = (1062.14, 1755.50) - (1062.34, 1755.70) on Layer Metal4
+proc marker_nets { report } {
+  set nets {}
+  set markers 0
+  set f [open $report]
+  foreach line [split [read $f] "\n"] {
+    if { [regexp {^violation type:} $line] } {
+      incr markers
+    } elseif { [regexp {^\s*srcs:(.*)$} $line -> srcs] } {
+      foreach src [split [string trim $srcs] " "] {
+        if { [regexp {^net:(.+)$} $src -> name] } {
+          lappend nets $name
+        }
+      }
+    }
+  }
+  close $f
+  return [list $markers [lsort -unique $nets]]
+}
+
+proc eco_detailed_route { route_args report passes } {
+  set block [ord::get_db_block]
+  detailed_route {*}$route_args
+  for { set pass 1 } { $pass <= $passes } { incr pass } {
+    lassign [marker_nets $report] markers names
+    if { $markers == 0 } {
+      return
+    }
+    set taken 0
+    foreach name $names {
+      set net [$block findNet $name]
+      if { $net eq "NULL" } {
+        error "marker report names net $name, which the database does not hold"
+      }
+      if { [$net isSpecial] || [$net getWire] eq "NULL" } {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr taken
+    }
+    utl::report "ECO route pass $pass: $markers markers left, wires of $taken signal nets taken up"
+    if { $taken == 0 } {
+      return
+    }
+    detailed_route {*}$route_args
+  }
+  lassign [marker_nets $report] markers names
+  utl::report "ECO route: $markers markers left after $passes passes"
+}
+
+eco_detailed_route $route_args $eco_drc_report $::env(TOP_ECO_DRT_PASSES)
 for { set round 0 } { $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas] } { incr round } {
   repair_antennas
-  detailed_route {*}$route_args
+  eco_detailed_route $route_args $eco_drc_report $::env(TOP_ECO_DRT_PASSES)
 }
 check_antennas -report_file $reports/5_4_eco_antennas.log
 
