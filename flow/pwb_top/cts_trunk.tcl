@@ -5,6 +5,7 @@
 # west margin and east along the south edge of the strip to the clock pin of
 # u_zone3. Each partition pin hangs on its own tap, and the top's registers
 # are split by position among tap nets, below which the tree builder works.
+# Taps off the trunk's row hang on branch buffers beside it.
 # Taps are balanced after the tree is built, in cts_repair.tcl.
 
 set block [ord::get_db_block]
@@ -121,6 +122,36 @@ proc nearest_trunk {trunk_nets x y} {
   return $best
 }
 
+# Taps away from the trunk's row join a branch buffer beside the trunk
+# buffer that they are nearest to, so that a trunk net carries the next
+# trunk buffer and the partition taps on its row alone. On closing-3's
+# tree, the register taps and the delay cells that pad them hung on the
+# trunk nets from about 220 um north of the row: the strip's trunk nets
+# were routed 770 to 1,296 um long for buffers 500 um apart, and their
+# stages took 0.26 to 0.33 ns at global routing against 0.18 ns for a bare
+# stage, which made u_zone3's tap, and with it every padded tap, late.
+set ::clock_branches [dict create]
+proc branch_net {block trunk_nets x y} {
+  set best ""
+  set best_distance ""
+  set index 0
+  foreach entry $trunk_nets {
+    lassign $entry trunk_x trunk_y net
+    set distance [expr {abs($trunk_x - $x) + abs($trunk_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  if {![dict exists $::clock_branches $best]} {
+    lassign [lindex $trunk_nets $best] trunk_x trunk_y net
+    dict set ::clock_branches $best \
+      [clock_buffer $block $::clock_trunk_master "clock_branch_$best" $trunk_x $trunk_y $net]
+  }
+  return [dict get $::clock_branches $best]
+}
+
 # ----------------------------------------------------------------------------
 # Partition taps
 # ----------------------------------------------------------------------------
@@ -137,7 +168,7 @@ foreach iterm $zone_pins {
 # The divider and the test mux input share a tap of their own, which
 # cts_repair.tcl delays so that clk_cfg reaches its registers with clk_core.
 lassign [[$block findInst $divider] getLocation] x y
-set divider_net [clock_buffer $block $::clock_tap_master "clock_tap_divider" $x $y [nearest_trunk $trunk_nets $x $y]]
+set divider_net [clock_buffer $block $::clock_tap_master "clock_tap_divider" $x $y [branch_net $block $trunk_nets $x $y]]
 foreach iterm $divider_pins { $iterm connect $divider_net }
 
 # ----------------------------------------------------------------------------
@@ -169,9 +200,9 @@ dict for {key members} $groups {
   set x [expr {$sum_x / [llength $members]}]
   set y [expr {$sum_y / [llength $members]}]
   if {$key ne "margin"} {
-    set source [nearest_trunk $trunk_nets $x $trunk_y]
+    set source [branch_net $block $trunk_nets $x $trunk_y]
   } else {
-    set source [nearest_trunk $trunk_nets $x $y]
+    set source [branch_net $block $trunk_nets $x $y]
   }
   set tap_net [clock_buffer $block $::clock_tap_master "clock_tap_$key" $x $y $source]
   foreach iterm $members { $iterm connect $tap_net }
@@ -179,8 +210,10 @@ dict for {key members} $groups {
   utl::report "Clock tap $key: [llength $members] sinks"
 }
 
+utl::report "Clock branches: [dict size $::clock_branches] buffers"
+
 # The tree builder works below the register taps and on clk_cfg, and leaves
-# the trunk and the partition taps as they are.
+# the trunk, its branches and the partition taps as they are.
 set cfg_net [[[$block findInst u_clocks.u_cfg_clock_mux.u_cell] findITerm X] getNet]
 lappend ::clock_tap_nets [$cfg_net getName]
 
