@@ -412,65 +412,119 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco.rp
 # The router's search is bounded. In closing-4's second repair round one or
 # two markers on Metal2 stayed through more than 35 iterations of up to 8
 # minutes each, where closing-3's rounds met in 5 to 15. After the bound,
-# the wires of the signal nets at the markers that are left are taken up,
-# and the router lays them again from their guides with a fresh search.
-# Markers left after the last pass stay in the report and the database,
-# for the final check and the sign-off to count.
+# the wires at each marker that is left are taken up: those of its signal
+# nets, and those of the other signal nets whose guides cross the marker on
+# its layer or the next, clock nets aside. The router then lays them again
+# from their guides with a fresh search. On closing-4's first round, three
+# markers between signal wires and the VDD via stacks on Metal4 outlasted a
+# pass that took up the marker nets alone. Markers left after the last pass
+# stay in the report and the database, for the final check and the
+# sign-off to count.
 set eco_drc_report $reports/5_4_eco_drc.rpt
 set route_args [list -output_drc $eco_drc_report -output_maze $::env(RESULTS_DIR)/maze_eco.log \
                   -verbose 1 -droute_end_iter $::env(TOP_ECO_DRT_ITERATIONS)]
 
-# Signal nets named by the router's marker report, one marker a record:
+# The router's markers, one a record, as a list of {nets layer box}:
 #   violation type: Short
 #           srcs: net:net17062 net:net16470
 #           bbox = (1062.14, 1755.50) - (1062.34, 1755.70) on Layer Metal4
-proc marker_nets { report } {
+proc drc_markers { report } {
+  set markers {}
   set nets {}
-  set markers 0
   set f [open $report]
   foreach line [split [read $f] "\n"] {
     if { [regexp {^violation type:} $line] } {
-      incr markers
+      set nets {}
     } elseif { [regexp {^\s*srcs:(.*)$} $line -> srcs] } {
       foreach src [split [string trim $srcs] " "] {
         if { [regexp {^net:(.+)$} $src -> name] } {
           lappend nets $name
         }
       }
+    } elseif { [regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
+                  $line -> x0 y0 x1 y1 layer] } {
+      lappend markers [list $nets $layer [list $x0 $y0 $x1 $y1]]
+    } elseif { [string trim $line] ne "" } {
+      utl::warn FLW 13 "marker report line not understood: $line"
     }
   }
   close $f
-  return [list $markers [lsort -unique $nets]]
+  return $markers
 }
 
-proc eco_detailed_route { route_args report passes } {
+# Signal nets to lay again at the markers: each marker's own, and those whose
+# guides cross the marker's box, grown by 1 um, on its layer or the next.
+proc marker_nets { markers } {
   set block [ord::get_db_block]
-  detailed_route {*}$route_args
-  for { set pass 1 } { $pass <= $passes } { incr pass } {
-    lassign [marker_nets $report] markers names
-    if { $markers == 0 } {
-      return
-    }
-    set taken 0
-    foreach name $names {
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set windows {}
+  set names {}
+  foreach marker $markers {
+    lassign $marker nets layer box
+    foreach name $nets {
       set net [$block findNet $name]
       if { $net eq "NULL" } {
         error "marker report names net $name, which the database does not hold"
       }
+      lappend names $name
+    }
+    set level [[$tech findLayer $layer] getRoutingLevel]
+    lassign $box x0 y0 x1 y1
+    lappend windows [list $level [expr {round(($x0 - 1) * $dbu)}] [expr {round(($y0 - 1) * $dbu)}] \
+                       [expr {round(($x1 + 1) * $dbu)}] [expr {round(($y1 + 1) * $dbu)}]]
+  }
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL" } {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set level [[$guide getLayer] getRoutingLevel]
+      set b [$guide getBox]
+      set hit 0
+      foreach window $windows {
+        lassign $window wlevel wx0 wy0 wx1 wy1
+        if { abs($level - $wlevel) <= 1 && [$b xMin] <= $wx1 && [$b xMax] >= $wx0 \
+               && [$b yMin] <= $wy1 && [$b yMax] >= $wy0 } {
+          set hit 1
+          break
+        }
+      }
+      if { $hit } {
+        lappend names [$net getName]
+        break
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+proc eco_detailed_route { route_args report passes {first 1} } {
+  set block [ord::get_db_block]
+  if { $first } {
+    detailed_route {*}$route_args
+  }
+  for { set pass 1 } { $pass <= $passes } { incr pass } {
+    set markers [drc_markers $report]
+    if { [llength $markers] == 0 } {
+      return
+    }
+    set taken 0
+    foreach name [marker_nets $markers] {
+      set net [$block findNet $name]
       if { [$net isSpecial] || [$net getWire] eq "NULL" } {
         continue
       }
       odb::dbWire_destroy [$net getWire]
       incr taken
     }
-    utl::report "ECO route pass $pass: $markers markers left, wires of $taken signal nets taken up"
+    utl::report "ECO route pass $pass: [llength $markers] markers left, wires of $taken signal nets taken up"
     if { $taken == 0 } {
       return
     }
     detailed_route {*}$route_args
   }
-  lassign [marker_nets $report] markers names
-  utl::report "ECO route: $markers markers left after $passes passes"
+  utl::report "ECO route: [llength [drc_markers $report]] markers left after $passes passes"
 }
 
 eco_detailed_route $route_args $eco_drc_report $::env(TOP_ECO_DRT_PASSES)
