@@ -6,7 +6,7 @@ Tamega-PWB integration notes
 =======
 
 ``pwb_top`` is delivered as one hard block with a die of 4,823.04 x
-2,184.84 um (run ``top-route-7``), which holds the four zone-port partitions
+2,184.84 um (run ``top-route-12``), which holds the four zone-port partitions
 ``u_zone0`` to ``u_zone3``, their 20 SRAM macros and the fabric master. The
 zone DMA engines adjoin its south edge and the NoC router is reached from its
 north edge. The clock, the resets, the AXI4-Lite port and the test pins enter
@@ -25,7 +25,10 @@ register map.
 first pin of the west edge at the southwest corner and runs north through the
 west margin to a trunk along the south edge of the strip. The trunk taps each
 partition's clock pin and the trees of the strip, and its nearer taps are
-balanced to the farthest one, the clock pin of ``u_zone3``.
+balanced to the farthest one, the clock pin of ``u_zone3``. The taps of the
+strip's registers and of the ``clk_cfg`` divider hang on branch buffers
+beside the trunk, so that the trunk's stages carry no load away from its
+row.
 
 ``clk_cfg`` (70 MHz) is divided from ``clk_core`` inside the block and is
 not a port. Its tree starts at the test clock mux in the strip and is built
@@ -48,27 +51,34 @@ Figure                                      Value              Run
 ==========================================  =================  ==================================
 Partition sinks from its clock pin          1.47 to 2.01 ns    zone-route-4, extracted
 Partition mean latency from its clock pin   1.89 ns            zone-route-5, extracted
-Partition sinks, flat                       4.419 to 5.089 ns  top-route-7 and zone-route-7,
+Partition sinks, flat                       3.942 to 4.685 ns  top-route-12 and zone-route-10,
                                                                extracted, flat clock check
-Top clk_core flops and latches, flat        up to 4.862 ns     top-route-7, extracted, flat
-                                                               clock check
-clk_cfg flops, flat                         4.595 to 4.659 ns  top-route-7, flat clock check
-clk_cfg divider clock pin                   3.058 ns           top-route-7, extracted, flat
-                                                               clock check
-Skew over both levels, func                 0.670 ns           top-route-7 and zone-route-7,
-                                                               extracted, flat clock check
+Spread inside one partition, flat           0.623 ns           top-route-12 and zone-route-10,
+                                                               flat clock check
+Top clk_core flops and latches, flat        up to 4.353 ns     top-route-12, flat clock check
+clk_cfg flops and latches, flat             4.047 to 4.110 ns  top-route-12, flat clock check
+clk_cfg divider clock pin                   2.875 ns           top-route-12, flat clock check
+Insertion, func, shift and capture          4.685 ns           top-route-12 and zone-route-10,
+                                                               flat clock check
+Skew over both levels, func, shift and      0.744 ns           top-route-12 and zone-route-10,
+capture                                                        flat clock check
 ==========================================  =================  ==================================
 
 The divider's clock pin is tapped early by design and launches data to no
 other register, since the divider is kept off the scan chains, so it stands
-outside the skew set in every mode. Insertion (5.089 ns) and skew
-(0.670 ns) meet their limits in every mode, with 11 ps and 30 ps to spare,
-so the SoC balance is set from the mean arrival at the port registers of
-run ``top-route-7``. The top of the closing run ``closing-3`` (run
-``top-route-10``) misses both at the slow corner, with 5.259 ns at a
-``u_zone1`` flop and 0.788 ns, and meets both at the fast one (2.442 ns and
-0.576 ns); its tree left the partition taps up to 0.705 ns apart before
-the repair stage balanced them (section 11).
+outside the skew set in every mode. In the closing run ``closing-6`` (runs
+``zone-route-10`` and ``top-route-12``, the release databases) the
+insertion meets its limit in every mode with 0.415 ns to spare, and the
+skew misses by 0.044 ns at the slow corner in func, shift and capture; the
+fast corner meets both (2.154 ns and 0.443 ns). The skew runs from the
+partitions' MBIST capture registers, the earliest sinks of each partition,
+to its tag registers, 0.623 ns inside one partition, and the four
+partition pins arrive up to 0.12 ns apart (section 11). The port budgets
+count from the mean arrival that the mode SDCs compute when they are read
+on the hand-off netlist and SPEF (section 10), and the SoC balances its
+clock at the zone DMA engines and the fabric's port to that arrival. The
+earlier top ``top-route-7`` met both limits (5.089 ns and 0.670 ns) with a
+later insertion.
 
 2.3 The AXI4-Lite master
 ------------------------
@@ -348,9 +358,9 @@ new views.
 
 ``make handoff`` builds the following views of each level from the final
 databases of the build into ``build/handoff``, and fails when any input is
-missing. The views last built come from runs ``zone-route-9`` and
-``top-route-10`` of the closing run ``closing-3`` (manifest at commit
-``f0982bf``, checkout clean, 26 views). The SRAM macros are taken from the PDK and are not part of the
+missing. The views of the release come from runs ``zone-route-10`` and
+``top-route-12`` of the closing run ``closing-6`` (manifest at commit
+``32d85e2``, checkout clean, 26 views). The SRAM macros are taken from the PDK and are not part of the
 hand-off.
 
 ==========  ==============================================  ================================================
@@ -382,20 +392,19 @@ level's extraction once per corner with its capacitance unit scaled by 1.12,
 11 Known limitations
 ====================
 
-The design is not signed off. The misses that bear on integration are given
+Release 1.0 is not signed off. The misses that bear on integration are given
 below, each with its run, and every miss stands with its figure in
 ``signoff/pending``.
 
-* Top setup after extraction misses by 0.411 ns on 101 endpoints in func
-  and mbist, from ``u_zone0``'s ``drn_valid`` into the arbiter's west
-  stage (``top-route-10``). In
-  shift and capture the test-mode reset wire from ``rst_core_n`` to
-  ``u_zone3`` misses its 3.0 ns bound by 0.225 ns; flat, it meets.
-* Top hold misses by 3.6 ps at the fast corner on one ``clk_cfg`` to
-  ``clk_core`` crossing in the register block (``error_clear_seen``), and
-  by 0.8 ps at ``zone2_wdata[25]`` in shift and capture.
-* Two clock buffers under the ``column00`` tap drive 16 loads against the
-  Liberty's limit of 8.
-* Flat clock insertion and skew miss at the slow corner (section 2.2).
+* Top setup after extraction misses by 0.321 ns on 21 endpoints in func and
+  mbist (``top-route-12``): the MBIST fail status registers, whose load
+  waits for the four partitions' ``mbist_done``. The memory test reports
+  its result through them (section 8.3), so at the slow corner the fail
+  status that they capture in the cycle when the last partition is done is
+  not guaranteed; func traffic does not use these registers. Setup meets in shift and capture.
+* Flat clock skew is 0.744 ns against 0.7 ns at the slow corner (section
+  2.2); the insertion meets.
+* Timed flat across both levels, the MBIST fail cone misses setup by
+  0.444 ns at the slow corner; flat hold meets in every mode and corner.
 * The SPEF of each corner scales the nominal extraction's capacitance and
   keeps its resistance (section 10).

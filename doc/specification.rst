@@ -14,6 +14,9 @@ buffered. Reads from a zone port pass a barrier that holds each read until
 the earlier posted writes of the same port and ID have completed on the
 fabric, whose write responses return in any order.
 
+This specification is that of release 1.0, commit ``32d85e2``, which is not
+signed off at the top (release notes, section 4).
+
 The bridge is built in IHP SG13G2 for a 140 MHz core clock at the slow corner
 (1.08 V, 125 C). It holds 20 SRAM macros and, at the present sizes, about
 148,000 placed cells. The ports and registers are specified in the interface
@@ -866,9 +869,13 @@ TopMetal1, and the top grid uses TopMetal1 and TopMetal2.
 
 The clock enters at the southwest corner and runs north through the west
 margin to a trunk along the south edge of the strip, which taps each
-partition's clock pin and the trees of the strip. The path to the farthest
-tap, the clock pin of ``u_zone3``, is about 5.2 mm at the present outline,
-and the nearer taps are balanced to it. The budget is given in the following
+partition's clock pin and the trees of the strip. The trunk has a buffer
+every 500 um. The partition taps stand on the trunk's row, and the taps of
+the strip's registers and of the divider, which stand away from it, hang on
+branch buffers beside the trunk buffers, so that each trunk stage drives
+the next trunk buffer and the row's partition taps alone. The path to the
+farthest tap, the clock pin of ``u_zone3``, is about 5.2 mm at the present
+outline, and the nearer taps are balanced to it. The budget is given in the following
 table.
 
 ======================================  ========  ======================================================
@@ -894,15 +901,18 @@ the other sinks. The divider is kept off the scan chains, and
 the divider launches no data. Its insertion still counts against the limit.
 
 The insertion of each sink of both levels is planned between 3.9 and 4.6
-ns, which meets both limits. The routed design comes closer to the limits
-than that plan. At the slow corner, extracted and flat (run ``top-route-7``),
-partition sinks lie between 4.419 and 5.089 ns and the top's flops reach
-4.862 ns, so the insertion is 5.089 ns and the skew 0.670 ns. The
-partition's own tree spreads 0.57 ns (1.220 to 1.793 ns in its timing view),
-and the repair stage after routing pads the clock taps so that the four
-partition pins arrive within 0.05 ns of each other and the top's registers
-lie within the partitions' spread. The divider's clock pin is tapped early
-by design, at 3.06 ns, so that the ``clk_cfg`` tree, which starts at the mux
+ns, which meets both limits. The routed design of release 1.0 (runs
+``zone-route-10`` and ``top-route-12``, slow corner, extracted and flat)
+has partition sinks between 3.942 and 4.685 ns and the top's flops and
+latches up to 4.353 ns, so the insertion is 4.685 ns and meets its limit,
+and the skew is 0.744 ns and misses it by 0.044 ns. The partition's own
+tree spreads 0.623 ns flat (0.57 ns in its timing view, 1.220 to 1.793 ns),
+from its MBIST capture registers to its tag registers, which is most of the
+skew budget, and the repair stage after routing pads the clock taps so that
+the four partition pins arrive close together (0.12 ns apart in
+``top-route-12``) and the top's registers lie within the partitions'
+spread. The divider's clock pin is tapped early
+by design, at 2.875 ns, so that the ``clk_cfg`` tree, which starts at the mux
 output in the strip, is built into the same window as ``clk_core``. Paths
 between the two clocks are timed as synchronous. The top is timed with the
 clock latency of the partition from its timing view, and the project's flat

@@ -43,6 +43,8 @@ top-route-9     pwb_top   detailed route       -0.53     -34.57     +0.07      0
 zone-route-9    pwb_zone  GDS, sign-off        +0.136    0          +0.030     0          0      29,744 cells, 58.6% of core
 top-route-10    pwb_top   GDS, sign-off        -0.411    -10.08     -0.004     0          0      51,859 cells, die 4,823.04 x 2,184.84 um
 top-route-11    pwb_top   repair round 1       -0.25     -0.51      +0.06      0          n/r    die 4,823.04 x 2,184.84 um
+zone-route-10   pwb_zone  GDS, sign-off        +0.136    0          +0.030     0          0      29,744 cells, 58.6% of core
+top-route-12    pwb_top   GDS, sign-off        -0.321    -4.51      +0.052     0          0      51,991 cells, die 4,823.04 x 2,184.84 um
 ==============  ========  ===================  ========  =========  =========  =========  =====  ===========================
 
 Run ``zone-place-2 a`` is the flow of ``zone-place-1`` on the RTL of commit
@@ -92,6 +94,12 @@ ran to the end; both carry the sign-off command's figures. Run
 ``d53661e`` from a clean checkout, which the session's end left in the
 repair stage's second round; its figures are the repair stage's own, on its
 extraction after the first round, and no sign-off figure comes from it.
+Runs ``zone-route-10`` and ``top-route-12`` are the closing run
+``closing-6``, one ``make signoff`` from a clean checkout of commit
+``f617fe4`` with an empty build folder, whose checkout was moved to commit
+``32d85e2`` (the repair stage's script alone) before the top's repair
+stage; both carry the sign-off command's figures, and both levels were also
+judged with ``--release``.
 "n/r" marks a figure that the run did not report.
 
 2 Records
@@ -146,6 +154,10 @@ extraction after the first round, and no sign-off figure comes from it.
   with the arbiter stage's enable off ``drn_valid``, the tree buffer split
   and the fast-corner hold session, up to its stop in the repair stage
   (run ``top-route-11``)
+* ``closing-6.rst``: the closing run of release 1.0, with the trunk's
+  branch buffers and the bounded routing of the repair stage, the trials
+  that decided both, and both levels' sign-off and release runs (runs
+  ``zone-route-10`` and ``top-route-12``)
 
 3 Pictures
 ----------

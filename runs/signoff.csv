@@ -3,19 +3,19 @@ pwb_top,bench_b_latency_max_cycles,4
 pwb_top,bench_fabric_beat_pct,100
 pwb_top,bench_stress_begin_ns,214
 pwb_top,bench_stress_end_ns,41309
-pwb_top,cell_area_um2,914019
+pwb_top,cell_area_um2,917836
 pwb_top,core_area_um2,1.01739e+07
 pwb_top,die_area_um2,1.05376e+07
-pwb_top,excepted_endpoints,28316
+pwb_top,excepted_endpoints,28324
 pwb_top,exceptions,32
-pwb_top,hold_slack_ns,-0.003552
+pwb_top,hold_slack_ns,0.051813
 pwb_top,max_delays_ns,28
 pwb_top,period_ns,7.142
-pwb_top,power_mw,260.777
-pwb_top,setup_slack_ns,-0.410969
-pwb_top,synth_cells,48658
-pwb_top,timed_endpoints,90574
-pwb_top,wire_length_um,4.11114e+06
+pwb_top,power_mw,261.343
+pwb_top,setup_slack_ns,-0.320544
+pwb_top,synth_cells,48532
+pwb_top,timed_endpoints,90578
+pwb_top,wire_length_um,4.1151e+06
 pwb_zone,bench_b_latency_max_cycles,4
 pwb_zone,bench_fabric_beat_pct,100
 pwb_zone,bench_stress_begin_ns,214
