@@ -159,13 +159,20 @@ The top's release run was started once the partition's report of
 then was stopped, since its drc, lvs, power and ir checks could not read
 that report.
 
+The verdicts, first of ``make signoff``'s runs, then of the release runs:
+
 .. code-block:: text
+
+   SIGNOFF PASS pwb_zone: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF FAIL pwb_top (not signed off): 26 passed; failed: slack, electrical, record; open: mutants; not applicable: lock, frozen, rebuilt, faults
 
    SIGNOFF PASS pwb_zone: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
    SIGNOFF FAIL pwb_top (not signed off): 26 passed; failed: mutants, slack, electrical, record; not applicable: lock, frozen, rebuilt, faults
 
-The partition's lines and figures equal ``zone-route-9``'s (setup
-+0.136 ns, hold +0.030 ns, 42.7 mW). The top's failed items:
+Both runs of each level gave the same figures, the simulator's run time
+aside, and the same item results; the release run counts the open mutants
+row as a failure. The partition's lines and figures equal ``zone-route-9``'s (setup
++0.136 ns, hold +0.030 ns, 42.7 mW). The top's failed items, in the release run:
 
 .. code-block:: text
 
@@ -233,9 +240,13 @@ from the same folders (``make results-tables``, ``make record-figures``).
    PASS failing macros: u_zone2/u_odd_high, the stuck u_zone2/u_odd_high alone, and the other 19 pass
 
 Skew and flat setup fail in func, shift and capture (skew) and in func and
-mbist (setup), with the same figures in each; every other line passes. At
-the time of writing, the same checks inside ``make signoff`` had not yet
-run.
+mbist (setup), with the same figures in each; every other line passes. The
+same checks inside ``make signoff`` (``build/own-checks`` and
+``build/gatesim``) then wrote the same reports: the flat clock, flat
+timing, summed IR and current-density reports are equal byte for byte, and
+the PASS and FAIL lines of the scan, reset and MBIST logs are equal.
+``make signoff`` ended at 03:38 with an error, since the top's sign-off and
+the flat checks fail.
 
 6 Findings
 ----------
