@@ -435,10 +435,11 @@ bench run that covers each one.
    * - I9
      - MBIST timing at the ports
      - Ports closed from edge b, busy read from AR at b + 2, refusal at
-       b + 12 and read from b + 14, done read from b + 2,590.
+       b + 12 and read from b + 14, done read from b + 2,592 (b + 2,590
+       before the top registered the partitions' done flags).
      - IS 6, 10
      - ``mbist`` (close and done counts), ``review_registers`` (each edge
-       from b, and the reads at b + 12 and b + 2,588 that do not see it yet)
+       from b, and the reads at b + 12 and b + 2,590 that do not see it yet)
    * - I10
      - Reset order, overlap and register pulses
      - Any order and overlap. The run bit reads 0 during a core reset and a

@@ -804,9 +804,11 @@ that write (section 6), it proceeds as follows:
    are cleared, and the zone ports reopen. A STATUS read whose AR is accepted
    at edge b + 14 or later returns ``mbist_refused`` 1.
 3. Otherwise the partitions start their sequencers at edge b + 20, and their
-   ``mbist_done`` rises at edge b + 2,587. ``STATUS.mbist_done`` is set and
-   ``mbist_busy`` is cleared at edge b + 2,588, so a STATUS read whose AR is
-   accepted at edge b + 2,590 or later returns ``mbist_done`` 1.
+   ``mbist_done`` rises at edge b + 2,587. The top registers the four done
+   flags at edge b + 2,588. ``STATUS.mbist_done`` is set and ``mbist_busy``
+   is cleared at edge b + 2,589, so a STATUS read whose AR is accepted at
+   edge b + 2,591 or later, the first being b + 2,592, returns
+   ``mbist_done`` 1.
    ``MBIST_FAIL`` then holds the 20 fail bits.
 4. The run bit stays 1 and the zone ports stay closed until 0 is written to
    ``MBIST_CTRL.run``. ``mbist_done`` and ``MBIST_FAIL`` are held until the

@@ -37,6 +37,17 @@ module top_mbist (
 
   state_t     state;
   logic [3:0] count;
+  logic [3:0] zone_done_q;
+
+  // The partitions' done flags are registered on arrival. Joined across the
+  // strip and fanned out to the 20 fail registers' load enables in the cycle
+  // of their arrival, they missed setup by 0.32 ns after extraction (run
+  // top-route-12). zone_fail is held from the partition's done on, so it is
+  // loaded one cycle later with the same value.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) zone_done_q <= 4'd0;
+    else             zone_done_q <= zone_done;
+  end
 
   // mbist_start follows the run request from its first cycle, so the zone
   // ports close at once. A refusal drops it before the sequencers start,
@@ -99,7 +110,7 @@ module top_mbist (
             mbist_start <= 1'b0;
             hold        <= 1'b0;
             busy        <= 1'b0;
-          end else if (&zone_done) begin
+          end else if (&zone_done_q) begin
             state <= COMPLETE;
             busy  <= 1'b0;
             done  <= 1'b1;

@@ -446,7 +446,9 @@ module pwb_tb_review;
     pwb_tb.settle("CTRL.enable edges");
   endtask
 
-  localparam int MBIST_DONE_EDGE = 2588;
+  // STATUS.mbist_done is set at this edge after b. Reads are taken at
+  // clk_cfg edges, b + 2n, and see a change at edge k from k + 2 on.
+  localparam int MBIST_DONE_EDGE = 2589;
 
   // A FIXED write taken at edge b, the last zone handshake, whose B is
   // taken at b + j: the bridge is idle in cycle b + 8 for j up to 8, so the
@@ -500,7 +502,7 @@ module pwb_tb_review;
     longint      b;
     string       what;
 
-    // ports close at b, busy from b + 2, done not yet read at b + 2,588
+    // ports close at b, busy from b + 2, done not yet read at b + 2,590
     write_at_b(REG_MBIST_CTRL, 32'h1, b);
     what = $sformatf("MBIST request at edge b %0d", b);
     read_at(REG_STATUS, b + 2, value, what);
@@ -513,16 +515,16 @@ module pwb_tb_review;
           first_traced(T_ARREADY + port, 1'b1, b + 1, b + 4) >= 0)
         fail($sformatf("%s: zone %0d ready sampled high after edge b", what, port));
     end
-    read_at(REG_STATUS, b + MBIST_DONE_EDGE, value, what);
+    read_at(REG_STATUS, b + MBIST_DONE_EDGE + 1, value, what);
     if (value[3:1] != 3'b001)
-      fail($sformatf("%s: STATUS %08h with AR at b + %0d, expected busy alone", what, value, MBIST_DONE_EDGE));
+      fail($sformatf("%s: STATUS %08h with AR at b + %0d, expected busy alone", what, value, MBIST_DONE_EDGE + 1));
     pwb_tb.reg_write(REG_MBIST_CTRL, 32'h0);
 
     write_at_b(REG_MBIST_CTRL, 32'h1, b);
     what = $sformatf("MBIST request at edge b %0d", b);
-    read_at(REG_STATUS, b + MBIST_DONE_EDGE + 2, value, what);
+    read_at(REG_STATUS, b + MBIST_DONE_EDGE + 3, value, what);
     if (value[3:1] != 3'b010)
-      fail($sformatf("%s: STATUS %08h with AR at b + %0d, expected done alone", what, value, MBIST_DONE_EDGE + 2));
+      fail($sformatf("%s: STATUS %08h with AR at b + %0d, expected done alone", what, value, MBIST_DONE_EDGE + 3));
     pwb_tb.reg_expect(REG_MBIST_FAIL, 32'h0, 32'hF_FFFF, what);
     pwb_tb.reg_write(REG_MBIST_CTRL, 32'h0);
 
