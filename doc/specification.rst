@@ -504,7 +504,8 @@ top_read_issue  AR arbiter, read credits, order credits and the error beats of F
 top_rdata       routes fabric R beats onto one shared 64-bit bus with a valid per port
 top_errors      sticky error bits, ERR_ID and irq in clk_core
 top_regs        AXI4-Lite registers on clk_cfg
-top_mbist       starts the four partition sequencers and collects done and the 20 fail bits
+top_mbist       starts the four partition sequencers, registers their done flags on arrival and
+                collects the 20 fail bits
 top_clocks      instance u_clocks, which holds the reset synchronizers, the clk_cfg divider, the test
                 clock mux and clk_cfg_phase
 ==============  ====================================================================================
@@ -908,7 +909,13 @@ latches up to 4.353 ns, so the insertion is 4.685 ns and meets its limit,
 and the skew is 0.744 ns and misses it by 0.044 ns. The partition's own
 tree spreads 0.623 ns flat (0.57 ns in its timing view, 1.220 to 1.793 ns),
 from its MBIST capture registers to its tag registers, which is most of the
-skew budget, and the repair stage after routing pads the clock taps so that
+skew budget. Eight of those capture registers, on one leaf 580 um from its
+mouth copy, were clocked 0.125 ns before any other register of the
+partition, because the tree stage balances on the placement estimate,
+which reads long clock wires slow. The partition's repair stage after
+routing therefore puts buffers ahead of every leaf whose registers lie more
+than 0.25 ns before the partition's median on the extracted design, about
+one for each 0.15 ns of the gap. At the top, the repair stage pads the clock taps so that
 the four partition pins arrive close together (0.12 ns apart in
 ``top-route-12``) and the top's registers lie within the partitions'
 spread. The divider's clock pin is tapped early

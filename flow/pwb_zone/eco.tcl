@@ -188,6 +188,84 @@ set limit [fanout_limit]
 set diodes {}
 if {$limit ne ""} { set diodes [detach_diodes $limit] }
 
+# Early clock leaves. The tree stage balances on the placement estimate,
+# which reads long clock wires slow. In run zone-route-10 one leaf behind
+# the mouth copy clkbuf_7_61_0_clk_core_regs_mouth1, 580 um from it, clocked
+# its eight MBIST capture registers at 1.281 ns once extracted, 0.32 ns
+# before the median and 0.125 ns before any other of the 5,718 registers,
+# and that set the flat clock skew (0.744 ns against 0.7). Every other
+# register lay within 0.19 ns below the median. A leaf whose registers'
+# mean lies more than clock_pad_early below the median gets buffers ahead of
+# its driver, one for each clock_pad_step of the gap, four at most, and
+# repair then sees the new clock. A buf_1 ahead of a buf_16 measured 0.17 ns
+# once routed at the top; buf_2 drives harder, and from 0.12 to 0.20 ns a
+# buffer the leaf still lands inside the body of the spread.
+set clock_pad_early 0.25
+set clock_pad_step  0.15
+# Latest rising arrival in ns over the loaded corners, from the pin's paths
+proc clock_sink_arrival {iterm} {
+  set pin [get_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set arrival [expr {[[$paths next] arrival] * 1e9}]
+    if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+  }
+  $paths finish
+  if {$latest eq ""} { error "no clock arrival at [get_full_name $pin]" }
+  return $latest
+}
+# Registers only: the macros hang on buffers of their own.
+proc is_clock_sink {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_sdf* $master] || [string match sg13g2_dff* $master]}]
+}
+sta::worst_slack_cmd max
+set leaves [dict create]
+set sink_arrivals {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+    if {[is_clock_sink [$iterm getInst]]} { lappend sinks [clock_sink_arrival $iterm] }
+  }
+  if {![llength $sinks]} continue
+  lappend sink_arrivals {*}$sinks
+  if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} continue
+  dict set leaves [$driver getName] [expr {[tcl::mathop::+ {*}$sinks] / [llength $sinks]}]
+}
+set sink_arrivals [lsort -real $sink_arrivals]
+set clock_median [lindex $sink_arrivals [expr {[llength $sink_arrivals] / 2}]]
+puts [format "Clock leaves: %d registers from %.3f to %.3f ns, median %.3f ns" [llength $sink_arrivals] \
+  [lindex $sink_arrivals 0] [lindex $sink_arrivals end] $clock_median]
+set pad_master [[ord::get_db] findMaster sg13g2_buf_2]
+set padded 0
+dict for {name mean} $leaves {
+  set gap [expr {$clock_median - $mean}]
+  if {$gap <= $clock_pad_early} continue
+  set count [expr {max(1, min(4, round($gap / $clock_pad_step)))}]
+  set driver [$block findInst $name]
+  set input [$driver findITerm A]
+  lassign [$driver getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set cell [odb::dbInst_create $block $pad_master "clock_pad_${padded}_$i"]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set upstream [$input getNet]
+    set net [odb::dbNet_create $block "clock_pad_${padded}_${i}_net"]
+    $net setSigType CLOCK
+    $input disconnect
+    [$cell findITerm A] connect $upstream
+    [$cell findITerm X] connect $net
+    $input connect $net
+  }
+  puts [format "Clock pad %s: registers %.3f ns, %.3f ns before the median, %d buffers" $name $mean $gap $count]
+  incr padded
+}
+puts "Clock leaves padded: $padded"
+
 # repair_design cannot rebuild a routed net from its wires (RSZ-0074), so it
 # buffers on Steiner trees of the placement. repair_timing takes the
 # extracted loads of a routed design by itself.
