@@ -45,6 +45,8 @@ top-route-10    pwb_top   GDS, sign-off        -0.411    -10.08     -0.004     0
 top-route-11    pwb_top   repair round 1       -0.25     -0.51      +0.06      0          n/r    die 4,823.04 x 2,184.84 um
 zone-route-10   pwb_zone  GDS, sign-off        +0.136    0          +0.030     0          0      29,744 cells, 58.6% of core
 top-route-12    pwb_top   GDS, sign-off        -0.321    -4.51      +0.052     0          0      51,991 cells, die 4,823.04 x 2,184.84 um
+zone-route-11   pwb_zone  GDS, sign-off        +0.135    0          +0.030     0          0      29,751 cells, 58.6% of core
+top-route-13    pwb_top   detailed route       -0.57     -17.91     +0.01      0          0      die 4,823.04 x 2,184.84 um
 ==============  ========  ===================  ========  =========  =========  =========  =====  ===========================
 
 Run ``zone-place-2 a`` is the flow of ``zone-place-1`` on the RTL of commit
@@ -100,6 +102,13 @@ Runs ``zone-route-10`` and ``top-route-12`` are the closing run
 ``32d85e2`` (the repair stage's script alone) before the top's repair
 stage; both carry the sign-off command's figures, and both levels were also
 judged with ``--release``.
+Runs ``zone-route-11`` and ``top-route-13`` are the closing run
+``closing-7``, one ``make signoff`` from a clean checkout of commit
+``71bbf41`` with an empty build folder, which stopped at the top's global
+routing and was resumed from that stage at commit ``75ac998``;
+``zone-route-11`` carries the sign-off command's figures, and
+``top-route-13``'s are those of the repair stage's extraction before
+repair, since the repair stage had not ended when they were recorded.
 "n/r" marks a figure that the run did not report.
 
 2 Records
@@ -158,6 +167,10 @@ judged with ``--release``.
   branch buffers and the bounded routing of the repair stage, the trials
   that decided both, and both levels' sign-off and release runs (runs
   ``zone-route-10`` and ``top-route-12``)
+* ``closing-7.rst``: the seventh ``make signoff`` from a clean checkout,
+  with the registered MBIST done flags, the partition's early clock leaves
+  padded after extraction and the top's global-routing capacity, up to the
+  top's repair stage (runs ``zone-route-11`` and ``top-route-13``)
 
 3 Pictures
 ----------

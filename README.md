@@ -33,6 +33,21 @@ a failing run (commits `e416b5a`, `12c18d2`, `830141a`, `37b62ff` and
 `123ecde`). The misses that remain are listed below and in
 `signoff/pending`.
 
+Main is at commit `75ac998`, past release 1.0 by three changes that the
+misses of `closing-6` asked for: `top_mbist` registers the partitions'
+done flags before they load the fail status (`STATUS.mbist_done` is set
+one edge later, at b + 2,589), the partition's repair stage puts buffers
+ahead of clock leaves that arrive far before the median once extracted,
+and the top's global routing after the tree holds back less of Metal4 and
+Metal5. The closing run `closing-7` on them (`runs/closing-7.rst`) has
+signed off the partition (SIGNOFF PASS, run `zone-route-11`), whose own
+clock skew in sign-off fell from 0.594 to 0.471 ns with setup, hold and
+power as before; its top (run `top-route-13`) was routed with no overflow
+and no marker, and was in its repair stage after routing when these
+figures were written, so the top of commit `75ac998` is not yet signed
+off or timed flat. Before repair no MBIST endpoint was among its worst
+paths.
+
 ## Targets and results
 
 The table gives each target of the specification beside its measured value.
@@ -99,7 +114,8 @@ Closed:
 - four `make signoff` runs from a clean checkout that reached the sign-off
   command (`closing-1` to `closing-3`, and `closing-6`), each rebuilding the
   partition exactly as signed off (SIGNOFF PASS; with `--release` in
-  `closing-6`);
+  `closing-6`), and the partition of `closing-7` at commit `75ac998`
+  (SIGNOFF PASS, run `zone-route-11`), which carries the new leaf padding;
 - at the top of `closing-6` (run `top-route-12`): hold, recovery, slew,
   capacitance, fanout, clock slew, antennas, DRC, LVS, routing, IR, power,
   the levels check, coverage and the gate simulations from random starts
@@ -118,14 +134,19 @@ Closed:
 
 Open:
 
+- the top of commit `75ac998` (run `top-route-13` of `closing-7`): its
+  repair stage after routing, GDS, views, sign-off, flat checks and gate
+  simulations had not ended when these figures were written; its first
+  repair round's detailed routing was converging slowly (1,385 markers
+  after 8 of its 12 iterations);
 - top setup after extraction -0.321 ns on 21 endpoints in func and mbist
-  (`top-route-12`): every bit of `u_mbist.fail`, whose load enable waits
-  for the four partitions' `mbist_done` (`top_mbist.sv` loads the fail
-  status when all four are done); the path leaves `u_zone3` 2.7 ns after
-  its clock pin, crosses the strip to a `nand4_1` at 0.87 ns of transition
-  and a chain of wire buffers. The repair stage's two rounds took it from
-  -0.60 to -0.21 and then -0.32 ns on the flow's figures; no other approach
-  has been tried on this cone. The earlier setup misses, from `drn_valid`
+  (`top-route-12`): every bit of `u_mbist.fail`, whose load enable waited
+  for the four partitions' `mbist_done`; the path left `u_zone3` 2.7 ns
+  after its clock pin and crossed the strip to a `nand4_1` at 0.87 ns of
+  transition and a chain of wire buffers. Commit `15c67df` registers the
+  done flags first, and in `top-route-13` before repair no MBIST endpoint
+  is among the worst; the top's worst setup there is -0.57 ns at
+  `u_errors.error_id[6]`, which the repair stage takes on. The earlier setup misses, from `drn_valid`
   into the arbiter stages, which five approaches had not closed, are gone
   since the arbiter change;
 - flat clock skew 0.744 ns against 0.7 ns at the slow corner, in func,
@@ -133,11 +154,14 @@ Open:
   from its MBIST capture registers to its tag registers, and the partition
   pins arrive up to 0.12 ns apart; the trunk's branch buffers (commit
   `f617fe4`) closed the insertion (5.259 to 4.685 ns) and took the skew
-  from 0.788 ns; the partition's own tree is the remaining lever;
+  from 0.788 ns. On the partition's tree, the leaf padding of commit
+  `71bbf41` took the partition's own spread from 0.601 to 0.472 ns
+  (`zone-route-11`); the flat figure waits for `top-route-13`;
 - flat setup -0.444 ns on 23 endpoints in func and mbist, the same MBIST
   fail cone timed across both levels;
 - mutants: 25 of 30 at the top against 26; the five survivors showed no
-  difference at any port;
+  difference at any port, and a mutants run on commit `15c67df` drew the
+  same five;
 - the sign-off's record check of `closing-6` failed on one figure
   (excepted endpoints 28,324 against 28,316 recorded from `closing-3`);
   `runs/signoff.csv` now holds `closing-6`'s figures, and no sign-off run
