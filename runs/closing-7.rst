@@ -106,6 +106,21 @@ routing from 05:41 to 05:48, and its detailed routing 78 minutes, to
 marker after its antenna repair, whose second search held three Metal4
 markers for two iterations and cleared them in the ninth.
 
+The top's placement already stood worse than ``closing-6``'s, on the
+placement report of the same script (placement parasitics, ideal clocks):
+
+.. code-block:: text
+
+                       closing-6                         closing-7
+   worst setup         -0.11 ns (TNS -0.35)              -0.43 ns (TNS -14.86), at u_rdata.rdat_data[1]
+   top cells           805,305 um2, 29.2% outside        816,939 um2, 29.6% outside
+
+The partition's timing view of ``rdat_data[1]`` is the same in both runs
+(setup -0.803 ns, hold 0.882 ns at the slow corner), so the difference
+comes from the top's own placement, which the four new registers of commit
+``15c67df`` and the synthesis around them changed; nothing in this run
+shows a cause beyond that.
+
 At the top's tree stage the estimated insertion was 3.717 to 3.882 ns
 (``Clock insertion, slow, 7082 sinks: min 3.717 mean 3.816 max 3.882 ns,
 spread 0.165 ns``), against a spread of 0.232 ns in ``closing-6``. Repair
@@ -166,6 +181,10 @@ had not run at the time of this record.
   0.7 ns limit; that figure needs the top of this run.
 * The registered done flags removed the MBIST cone from the worst paths of
   the top's routed design before repair.
+* The top's placement missed setup by 0.43 ns where ``closing-6``'s missed
+  by 0.11 ns, and the run went on through the tree and routing without
+  that comparison being made; a closing run should be judged against the
+  last one at placement before it goes on.
 * The top's routing came out 5% longer than ``closing-6``'s and its repair
   stage's first routing did not converge within the time of this record; the strip's south
   band over the partitions' bus pins is where both the overflow and the
