@@ -107,13 +107,14 @@ marker after its antenna repair, whose second search held three Metal4
 markers for two iterations and cleared them in the ninth.
 
 The top's placement already stood worse than ``closing-6``'s, on the
-placement report of the same script (placement parasitics, ideal clocks):
+placement report of the same script (placement parasitics, ideal clocks;
+the top cells' share of the area outside the partitions in brackets):
 
 .. code-block:: text
 
                        closing-6                         closing-7
    worst setup         -0.11 ns (TNS -0.35)              -0.43 ns (TNS -14.86), at u_rdata.rdat_data[1]
-   top cells           805,305 um2, 29.2% outside        816,939 um2, 29.6% outside
+   top cells           805,305 um2 (29.2%)               816,939 um2 (29.6%)
 
 The partition's timing view of ``rdat_data[1]`` is the same in both runs
 (setup -0.803 ns, hold 0.882 ns at the slow corner), so the difference
