@@ -145,9 +145,11 @@ done flags have taken that cone out of the worst paths.
 
 The first round's detailed routing converged slowly: 2,106 markers after
 its fifth iteration, 1,385 after its eighth (Metal2 shorts and spacing
-most of them), against ``closing-6``'s first round, which met within its 12
-iterations. At the time of this record the repair stage was in that
-round, so the top had not been signed off.
+most of them: 558 and 304 of the eighth's), 932 after its tenth and 645
+after its eleventh at 09:15, which alone took 45 minutes, against
+``closing-6``'s first round, which met within its 12 iterations. At the
+time of this record the repair stage was in its twelfth iteration, so the
+top had not been signed off, and the run ended with the session.
 
 4 Sign-off
 ----------

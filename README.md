@@ -137,8 +137,10 @@ Open:
 - the top of commit `75ac998` (run `top-route-13` of `closing-7`): its
   repair stage after routing, GDS, views, sign-off, flat checks and gate
   simulations had not ended when these figures were written; its first
-  repair round's detailed routing was converging slowly (1,385 markers
-  after 8 of its 12 iterations);
+  repair round's detailed routing was converging slowly (645 markers
+  after 11 of its 12 iterations, the eleventh taking 45 minutes), and the
+  run ends with this session, so that stage is to be run again from the
+  routed database;
 - top setup after extraction -0.321 ns on 21 endpoints in func and mbist
   (`top-route-12`): every bit of `u_mbist.fail`, whose load enable waited
   for the four partitions' `mbist_done`; the path left `u_zone3` 2.7 ns
