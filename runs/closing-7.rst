@@ -143,12 +143,13 @@ among the 20 worst of any path group, where ``closing-6``'s same report
 listed 16 bits of ``u_mbist.fail`` and ``u_mbist.done``, so the registered
 done flags have taken that cone out of the worst paths.
 
-The first round's detailed routing converged slowly: 2,106 markers after
-its fifth iteration, 1,385 after its eighth (Metal2 shorts and spacing
-most of them: 558 and 304 of the eighth's), 932 after its tenth and 645
-after its eleventh at 09:15, which alone took 45 minutes, against
-``closing-6``'s first round, which met within its 12 iterations. At the
-time of this record the repair stage was in its twelfth iteration, so the
+The first round's detailed routing converged slowly. In the router's own
+count, which starts at the 0th: 2,106 markers after its 4th iteration,
+1,385 after its 7th (558 Metal2 shorts and 304 Metal2 spacing markers
+among them), 932 after its 10th and 645 after its 11th at 09:15, which
+alone took 45 minutes; ``closing-6``'s first round met within the same
+bound. At the time of this record the repair stage was in its 12th
+iteration, the last that the bound allows before the marker passes, so the
 top had not been signed off, and the run ended with the session.
 
 4 Sign-off

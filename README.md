@@ -138,7 +138,8 @@ Open:
   repair stage after routing, GDS, views, sign-off, flat checks and gate
   simulations had not ended when these figures were written; its first
   repair round's detailed routing was converging slowly (645 markers
-  after 11 of its 12 iterations, the eleventh taking 45 minutes), and the
+  before the last iteration that its bound allows, the one before taking
+  45 minutes), and the
   run ends with this session, so that stage is to be run again from the
   routed database;
 - top setup after extraction -0.321 ns on 21 endpoints in func and mbist
