@@ -102,7 +102,18 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_HOOKS)/place_hold.tcl
 export PRE_RESIZE_TCL               = $(TOP_HOOKS)/place_release.tcl
 export PORT_FLOP_GAP_ROWS           = 3
 export WINDOW_SOUTH_BAND            = 60
-export WINDOW_UTILIZATION           = 0.55
+# The window held its members at 0.55, and repair, the tree and hold
+# buffers brought it to 60% to 90% by routing. In the closing run closing-7
+# the router's markers after repair gathered there, in the south band
+# (3,569 after two iterations, y 1,700 to 1,800 um). At 0.45 the window is
+# 3,327 um wide instead of 2,722 um, and global routing at placement, with
+# its tighter adjustments, went from an overflow of 42 to 0 and from 4.41 to
+# 4.27 m of wire.
+export WINDOW_UTILIZATION           = 0.45
+# No cell within this height over each partition's row of north-edge pins
+# (place_hold.tcl)
+export PIN_KEEPOUT_HEIGHT           = 15
+export PIN_KEEPOUT_MARGIN           = 10
 
 export PLACE_DENSITY                = 0.65
 

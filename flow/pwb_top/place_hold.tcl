@@ -184,6 +184,47 @@ foreach west_zone [lrange $zone_boxes 0 end-1] east_zone [lrange $zone_boxes 1 e
     [lindex $east_zone 0] [lindex $west_zone 3]
 }
 
+# ----------------------------------------------------------------------------
+# Keep-out over the partitions' pin rows
+# ----------------------------------------------------------------------------
+
+# Each partition brings about 330 Metal2 pins out on its north edge within
+# 430 um. In the closing run closing-7 global routing overflowed, and the
+# router's markers after repair gathered, in the strip's south band right
+# over those pins, where the top's cells took the same Metal2 and Metal3
+# tracks for their own pin access. No cell is placed within
+# PIN_KEEPOUT_HEIGHT of the edge over the span of a partition's pins,
+# widened by PIN_KEEPOUT_MARGIN on each side, so that the pins' wires leave
+# the edge before they meet cell pins. These blockages hold through repair
+# (place_release.tcl keeps them) and keep_out.tcl moves later cells out.
+set keep_outs 0
+if { $::env(PIN_KEEPOUT_HEIGHT) > 0 } {
+  set keep_height [ord::microns_to_dbu $::env(PIN_KEEPOUT_HEIGHT)]
+  set keep_margin [ord::microns_to_dbu $::env(PIN_KEEPOUT_MARGIN)]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] ne "BLOCK" } { continue }
+    set box [$inst getBBox]
+    set west ""
+    set east ""
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL" } { continue }
+      set pin [$iterm getBBox]
+      if { [$pin yMax] < [$box yMax] - [ord::microns_to_dbu 1] } { continue }
+      if { $west eq "" || [$pin xMin] < $west } { set west [$pin xMin] }
+      if { $east eq "" || [$pin xMax] > $east } { set east [$pin xMax] }
+    }
+    if { $west eq "" } {
+      utl::error FLW 14 "no signal pin found on the north edge of [$inst getName]"
+    }
+    set west [expr { max([$core xMin], $west - $keep_margin) }]
+    set east [expr { min([$core xMax], $east + $keep_margin) }]
+    odb::dbBlockage_create $block $west [$box yMax] $east [expr { [$box yMax] + $keep_height }]
+    utl::report [format "Pin keep-out over %s: x %.1f to %.1f um, %.1f um high" [$inst getName] \
+      [ord::dbu_to_microns $west] [ord::dbu_to_microns $east] $::env(PIN_KEEPOUT_HEIGHT)]
+    incr keep_outs
+  }
+}
+
 utl::report [format "Window %.1f x %.1f um from x %.1f for %d cells of %.0f um2, %d left unlabelled" \
   [ord::dbu_to_microns [expr { $window_east - $window_west }]] $window_height \
   [ord::dbu_to_microns $window_west] [llength $members] $member_area [llength $unlabelled]]

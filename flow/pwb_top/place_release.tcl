@@ -25,9 +25,15 @@ set kept $partitions
 foreach west_zone [lrange $partitions 0 end-1] east_zone [lrange $partitions 1 end] {
   lappend kept [list [lindex $west_zone 2] [lindex $west_zone 1] [lindex $east_zone 0] [lindex $west_zone 3]]
 }
+# The keep-outs over the partitions' pin rows (place_hold.tcl) stay as well:
+# each one starts on a partition's north edge.
+set north_edges [lmap box $partitions { lindex $box 3 }]
 set removed 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
+  if { [$box yMin] in $north_edges } {
+    continue
+  }
   if { [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ni $kept } {
     odb::dbBlockage_destroy $blockage
     incr removed

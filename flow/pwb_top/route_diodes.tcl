@@ -77,6 +77,21 @@ move_out_of_blockages
 detailed_placement
 check_placement -verbose
 
+# The stage's own repair after global routing legalizes its buffers with
+# detailed_placement and no hook in between, and a buffer that it strings
+# along a net across a partition lies beyond the legalizer's reach. In a
+# trial with the wider window of config.mk, the last repair of the stage
+# added two buffers on one net and one of them could not be legalized
+# (DPL-0036). For the rest of the stage, detailed_placement first moves
+# cells out of the blockages.
+if { [info commands orfs_detailed_placement] eq "" } {
+  rename detailed_placement orfs_detailed_placement
+  proc detailed_placement { args } {
+    move_out_of_blockages
+    orfs_detailed_placement {*}$args
+  }
+}
+
 # Layer adjustments are kept in the database from the floorplan, so the
 # route stage's own are applied here.
 source [file join [file dirname [info script]] route_layers.tcl]
