@@ -43,7 +43,12 @@ set pin_pitch [ord::microns_to_dbu 1.44]
 set rows      [expr { int(ceil(double($widest) / $pin_pitch)) }]
 set top_row   [expr { [$core yMax] - $::env(PORT_FLOP_GAP_ROWS) * $row_height }]
 
-set order [lsort -integer -index 1 [lmap inst [array names pin_x] { list $inst $pin_x($inst) }]]
+# The array's keys are database handles, whose text holds an address that
+# differs from one session to the next, so registers under the same pin
+# are first put in the order of their names. Otherwise the placement does
+# not repeat.
+set order [lsort -integer -index 1 [lsort -dictionary -index 2 \
+  [lmap inst [array names pin_x] { list $inst $pin_x($inst) [$inst getName] }]]]
 set index 0
 foreach entry $order {
   lassign $entry inst x
@@ -134,8 +139,8 @@ for { set round 0 } { $round < 12 && [llength $unlabelled] > 0 } { incr round } 
 
 set members {}
 set member_area 0.0
-foreach {inst side} [array get label] {
-  if { $side eq "centre" && [$inst getPlacementStatus] ne "FIRM" } {
+foreach inst [$block getInsts] {
+  if { [info exists label($inst)] && $label($inst) eq "centre" && [$inst getPlacementStatus] ne "FIRM" } {
     lappend members $inst
     set master [$inst getMaster]
     set member_area [expr { $member_area + [ord::dbu_to_microns [$master getWidth]] \
