@@ -825,9 +825,17 @@ of the strip, with the B input registers and the tracker beside the fabric B
 pins. During global placement the fabric port registers are held in rows
 under the ``fab_`` pins, and the ends of the strip above a 60 um band along
 the partitions and the channels are blocked, so that the B-to-release loop
-gathers at the centre. The holds and blockages are released before timing
-repair. The partitions are hard blocks on Metal1 to Metal5, so top signals
-route only in the strip, the margins and the channels.
+gathers at the centre. The centre's open window is sized for its seed
+registers and their logic at 45% of its area (3,327 x 397 um), since at 55%
+repair, the tree and hold buffers filled it to 60% to 90% by routing, and
+routing markers gathered in its south band (closing run ``closing-7``). The
+holds and blockages are released before timing repair, except for one
+keep-out per partition: no top cell stands within 15 um of a partition's
+north edge over the span of its pins (about 330 Metal2 pins in 430 um),
+widened by 10 um on each side, so that those pins' wires leave the edge
+before they meet the top's cell pins. The partitions are hard blocks on
+Metal1 to Metal5, so top signals route only in the strip, the margins and
+the channels.
 
 The strip's read loop runs across it in one cycle, and the kit has its nand3
 and nand4 gates in one drive strength only. Under the Liberty's 2.5 ns limit,
