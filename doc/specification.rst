@@ -831,7 +831,7 @@ repair, the tree and hold buffers filled it to 60% to 90% by routing, and
 routing markers gathered in its south band (closing run ``closing-7``). The
 holds and blockages are released before timing repair, except for one
 keep-out per partition: no top cell stands within 15 um of a partition's
-north edge over the span of its pins (about 330 Metal2 pins in 430 um),
+north edge over the span of its pins (347 Metal2 pins in 408 um),
 widened by 10 um on each side, so that those pins' wires leave the edge
 before they meet the top's cell pins. The partitions are hard blocks on
 Metal1 to Metal5, so top signals route only in the strip, the margins and

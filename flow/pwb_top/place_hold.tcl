@@ -193,8 +193,8 @@ foreach west_zone [lrange $zone_boxes 0 end-1] east_zone [lrange $zone_boxes 1 e
 # Keep-out over the partitions' pin rows
 # ----------------------------------------------------------------------------
 
-# Each partition brings about 330 Metal2 pins out on its north edge within
-# 430 um. In the closing run closing-7 global routing overflowed, and the
+# Each partition brings 347 Metal2 pins out on its north edge within
+# 408 um. In the closing run closing-7 global routing overflowed, and the
 # router's markers after repair gathered, in the strip's south band right
 # over those pins, where the top's cells took the same Metal2 and Metal3
 # tracks for their own pin access. No cell is placed within
