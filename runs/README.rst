@@ -47,6 +47,8 @@ zone-route-10   pwb_zone  GDS, sign-off        +0.136    0          +0.030     0
 top-route-12    pwb_top   GDS, sign-off        -0.321    -4.51      +0.052     0          0      51,991 cells, die 4,823.04 x 2,184.84 um
 zone-route-11   pwb_zone  GDS, sign-off        +0.135    0          +0.030     0          0      29,751 cells, 58.6% of core
 top-route-13    pwb_top   detailed route       -0.57     -17.91     +0.01      0          0      die 4,823.04 x 2,184.84 um
+zone-route-12   pwb_zone  GDS, sign-off        +0.135    0          +0.030     0          0      29,751 cells, 58.6% of core
+top-route-14    pwb_top   detailed route       -0.69     -11.81     +0.02      0          0      die 4,823.04 x 2,184.84 um
 ==============  ========  ===================  ========  =========  =========  =========  =====  ===========================
 
 Run ``zone-place-2 a`` is the flow of ``zone-place-1`` on the RTL of commit
@@ -109,6 +111,12 @@ routing and was resumed from that stage at commit ``75ac998``;
 ``zone-route-11`` carries the sign-off command's figures, and
 ``top-route-13``'s are those of the repair stage's extraction before
 repair, since the repair stage had not ended when they were recorded.
+Runs ``zone-route-12`` and ``top-route-14`` are the closing run
+``closing-8``, ``make handoff`` at commit ``0604155`` in a fresh checkout
+whose build folder held ``closing-7``'s partition stages, unchanged by
+content, so that ``zone-route-12`` is the database of ``zone-route-11``
+signed off again; ``top-route-14``'s figures are those of the repair
+stage's extraction before repair.
 "n/r" marks a figure that the run did not report.
 
 2 Records
@@ -171,6 +179,10 @@ repair, since the repair stage had not ended when they were recorded.
   with the registered MBIST done flags, the partition's early clock leaves
   padded after extraction and the top's global-routing capacity, up to the
   top's repair stage (runs ``zone-route-11`` and ``top-route-13``)
+* ``closing-8.rst``: the markers of ``closing-7``'s repair stage traced to
+  the window's south band, the placement trials that widened the window,
+  the placement made to repeat, and the top built again on
+  ``closing-7``'s partition (runs ``zone-route-12`` and ``top-route-14``)
 
 3 Pictures
 ----------

@@ -33,20 +33,27 @@ a failing run (commits `e416b5a`, `12c18d2`, `830141a`, `37b62ff` and
 `123ecde`). The misses that remain are listed below and in
 `signoff/pending`.
 
-Main is at commit `75ac998`, past release 1.0 by three changes that the
-misses of `closing-6` asked for: `top_mbist` registers the partitions'
-done flags before they load the fail status (`STATUS.mbist_done` is set
-one edge later, at b + 2,589), the partition's repair stage puts buffers
-ahead of clock leaves that arrive far before the median once extracted,
-and the top's global routing after the tree holds back less of Metal4 and
-Metal5. The closing run `closing-7` on them (`runs/closing-7.rst`) has
-signed off the partition (SIGNOFF PASS, run `zone-route-11`), whose own
-clock skew in sign-off fell from 0.594 to 0.471 ns with setup, hold and
-power as before; its top (run `top-route-13`) was routed with no overflow
-and no marker, and was in its repair stage after routing when these
-figures were written, so the top of commit `75ac998` is not yet signed
-off or timed flat. Before repair no MBIST endpoint was among its worst
-paths.
+Main is past release 1.0 by changes that the misses of `closing-6` and
+`closing-7` asked for: `top_mbist` registers the partitions' done flags
+before they load the fail status (`STATUS.mbist_done` is set one edge
+later, at b + 2,589), the partition's repair stage puts buffers ahead of
+clock leaves that arrive far before the median once extracted, the top's
+global routing after the tree holds back less of Metal4 and Metal5, the
+top's placement window is sized at 45% of its area instead of 55% with a
+keep-out over each partition's row of pins, and the top's placement now
+repeats exactly from one checkout to the next. The closing run `closing-7`
+(`runs/closing-7.rst`, commit `75ac998`) signed off the partition (SIGNOFF
+PASS, run `zone-route-11`), whose own clock skew in sign-off fell from
+0.594 to 0.471 ns, and its top's repair stage did not converge: the
+router's markers gathered in the window's south band, which stood at 60%
+to 90% of its area. The run `closing-8` (`runs/closing-8.rst`, commit
+`0604155`) built the top again from synthesis on that same partition,
+which it signed off again (run `zone-route-12`): its placement met the
+global routing of the placement stage with no overflow (42 in
+`closing-7`), and its repair stage's first routing started from 3,484
+markers instead of 16,094. That top (run `top-route-14`) was in its repair
+stage when these figures were written, so no top after release 1.0 is yet
+signed off or timed flat.
 
 ## Targets and results
 
@@ -115,7 +122,9 @@ Closed:
   command (`closing-1` to `closing-3`, and `closing-6`), each rebuilding the
   partition exactly as signed off (SIGNOFF PASS; with `--release` in
   `closing-6`), and the partition of `closing-7` at commit `75ac998`
-  (SIGNOFF PASS, run `zone-route-11`), which carries the new leaf padding;
+  (SIGNOFF PASS, run `zone-route-11`), which carries the new leaf padding
+  and which `closing-8` signed off again with the same figures (run
+  `zone-route-12`);
 - at the top of `closing-6` (run `top-route-12`): hold, recovery, slew,
   capacitance, fanout, clock slew, antennas, DRC, LVS, routing, IR, power,
   the levels check, coverage and the gate simulations from random starts
@@ -134,14 +143,15 @@ Closed:
 
 Open:
 
-- the top of commit `75ac998` (run `top-route-13` of `closing-7`): its
+- the top of commit `0604155` (run `top-route-14` of `closing-8`): its
   repair stage after routing, GDS, views, sign-off, flat checks and gate
-  simulations had not ended when these figures were written; its first
-  repair round's detailed routing was converging slowly (645 markers
-  before the last iteration that its bound allows, the one before taking
-  45 minutes), and the
-  run ends with this session, so that stage is to be run again from the
-  routed database;
+  simulations had not ended when these figures were written; before repair
+  it read -0.69 ns on 93 endpoints (`u_read_issue.credits[11]`) with
+  recovery met, and its first repair round's routing went from 3,484
+  markers to 14 within the bound of 12 iterations, then to a marker pass
+  that was still running when these figures were written. The top of `closing-7` (run
+  `top-route-13`) was left in its repair stage, whose routing had not
+  converged;
 - top setup after extraction -0.321 ns on 21 endpoints in func and mbist
   (`top-route-12`): every bit of `u_mbist.fail`, whose load enable waited
   for the four partitions' `mbist_done`; the path left `u_zone3` 2.7 ns
