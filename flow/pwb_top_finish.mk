@@ -71,12 +71,13 @@ FINISH_DRT_VARS = \
   MAX_REPAIR_ANTENNAS_ITER_DRT=1 \
   FILL_CELLS="$(FINISH_FILL_CELLS)"
 
-# The ECO's detailed routing stops after 12 iterations, then lays the nets
-# at the markers left again, twice at most (eco.tcl).
+# The ECO's detailed routing stops after 30 iterations (the route stage
+# needed 19 in closing-8), then lays the nets at the markers left again,
+# twice at most (eco.tcl).
 FINISH_ECO_VARS = \
   $(FINISH_ROUTE_VARS) \
   MAX_REPAIR_ANTENNAS_ITER_DRT=3 \
-  TOP_ECO_DRT_ITERATIONS=12 \
+  TOP_ECO_DRT_ITERATIONS=30 \
   TOP_ECO_DRT_PASSES=2 \
   FILL_CELLS="$(FINISH_FILL_CELLS)"
 

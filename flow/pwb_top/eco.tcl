@@ -411,15 +411,21 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco.rp
 # ----------------------------------------------------------------------------
 # The router's search is bounded. In closing-4's second repair round one or
 # two markers on Metal2 stayed through more than 35 iterations of up to 8
-# minutes each, where closing-3's rounds met in 5 to 15. After the bound,
-# the wires at each marker that is left are taken up: those of its signal
-# nets, and those of the other signal nets whose guides cross the marker on
-# its layer or the next, clock nets aside. The router then lays them again
-# from their guides with a fresh search. On closing-4's first round, three
-# markers between signal wires and the VDD via stacks on Metal4 outlasted a
-# pass that took up the marker nets alone. Markers left after the last pass
-# stay in the report and the database, for the final check and the
-# sign-off to count.
+# minutes each, where closing-3's rounds met in 5 to 15. In closing-8 the
+# route stage needed 19 iterations to reach no marker and its antenna
+# round 14, while the first repair round, bounded at 12, stopped at 14
+# markers with its count still falling (91, 58, 58, 14, 14); the bound is
+# therefore set above the route stage's own count (TOP_ECO_DRT_ITERATIONS).
+# After the bound, the wires at each marker that is left are taken up and
+# the router lays them again from their guides with a fresh search: in the
+# first pass those of the markers' own signal nets alone, in a later pass
+# also those of the other signal nets whose guides cross a marker on its
+# layer or the next, clock nets aside. In closing-8, a first pass that took
+# up 170 nets around 14 markers ended at 97, and a second with 367 nets at
+# 152. On closing-4's first round, three markers between signal wires and
+# the VDD via stacks on Metal4 outlasted a pass that took up the marker
+# nets alone. Markers left after the last pass stay in the report and the
+# database, for the final check and the sign-off to count.
 set eco_drc_report $reports/5_4_eco_drc.rpt
 set route_args [list -output_drc $eco_drc_report -output_maze $::env(RESULTS_DIR)/maze_eco.log \
                   -verbose 1 -droute_end_iter $::env(TOP_ECO_DRT_ITERATIONS)]
@@ -452,9 +458,10 @@ proc drc_markers { report } {
   return $markers
 }
 
-# Signal nets to lay again at the markers: each marker's own, and those whose
-# guides cross the marker's box, grown by 1 um, on its layer or the next.
-proc marker_nets { markers } {
+# Signal nets to lay again at the markers: each marker's own and, with
+# crossing set, those whose guides cross the marker's box, grown by 1 um,
+# on its layer or the next.
+proc marker_nets { markers crossing } {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set dbu [$block getDbUnitsPerMicron]
@@ -473,6 +480,9 @@ proc marker_nets { markers } {
     lassign $box x0 y0 x1 y1
     lappend windows [list $level [expr {round(($x0 - 1) * $dbu)}] [expr {round(($y0 - 1) * $dbu)}] \
                        [expr {round(($x1 + 1) * $dbu)}] [expr {round(($y1 + 1) * $dbu)}]]
+  }
+  if { !$crossing } {
+    return [lsort -unique $names]
   }
   foreach net [$block getNets] {
     if { [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL" } {
@@ -510,7 +520,7 @@ proc eco_detailed_route { route_args report passes {first 1} } {
       return
     }
     set taken 0
-    foreach name [marker_nets $markers] {
+    foreach name [marker_nets $markers [expr {$pass > 1}]] {
       set net [$block findNet $name]
       if { [$net isSpecial] || [$net getWire] eq "NULL" } {
         continue
@@ -518,7 +528,8 @@ proc eco_detailed_route { route_args report passes {first 1} } {
       odb::dbWire_destroy [$net getWire]
       incr taken
     }
-    utl::report "ECO route pass $pass: [llength $markers] markers left, wires of $taken signal nets taken up"
+    utl::report "ECO route pass $pass: [llength $markers] markers left, wires of $taken signal nets taken up\
+      ([expr {$pass > 1 ? "marker nets and nets crossing them" : "marker nets"}])"
     if { $taken == 0 } {
       return
     }
