@@ -209,3 +209,34 @@ record.
   here, and the router's search starts again from 1,495 markers. With few
   markers left, the router's late iterations run on about one thread for
   5 to 7 minutes each. Neither was changed in this run.
+
+6 The repair stage after this record
+------------------------------------
+
+The first round's marker pass, which took up 170 signal nets around the 14
+markers, ended with 97 markers, and the second pass, which took up 367
+nets, with 152. Every one of the 152 lies between x 2,800 and 2,900 um and
+y 1,700 and 1,900 um, over ``u_zone2``'s row of north-edge pins
+(``u_zone2`` stands at x 2,481.60 to 3,619.68 um, y 71.82 to 1,701 um):
+134 of its pins lie between x 2,780 and 2,920 um, among them ``drn_addr``
+and ``drn_data``. The box from x 2,780 to 2,920 um and y 1,690 to 1,900 um
+holds 1,009 cells with 17,957 um² of 29,400 um² (61%): 182
+``dlygate4sd3`` hold delay cells, 175 buffers, 123 scan flops and 105
+antenna diodes. Both passes made the count worse, and the router's own
+iterations had still been falling when the bound stopped them, so the run
+was stopped there and its top was not taken further.
+
+Commit ``95c1c0d`` raises the repair stage's routing bound from 12 to 30
+iterations, above the route stage's 19, and makes the first marker pass
+take up the markers' own nets alone, keeping the wider pass for the second.
+The stage was started again at that commit from the same routed database.
+Commit ``63d9475`` had changed a comment alone in ``place_hold.tcl``, an
+input of the top's floorplan and placement stages, so the stamps of those
+two stages were written by hand with the recipe's own hash commands (from
+``make -n``), and every later stage up to routing read its inputs
+unchanged; its extraction before repair and its first round repeated
+this run's figures above exactly (93 setup endpoints, 558 nets routed
+again, the same marker counts in the iterations that it reached). The machine stopped during that round, and
+the folder was lost with it. The density of hold delay cells, buffers and
+flops at ``u_zone2``'s pins, the place where the markers stay, is left for
+the next run.
