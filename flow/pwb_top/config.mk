@@ -131,6 +131,9 @@ export GLOBAL_PLACEMENT_ARGS        = -timing_driven_net_reweight_overflow {64}
 export TNS_END_PERCENT              = 10
 
 export POST_DETAIL_PLACE_TCL        = $(TOP_HOOKS)/connect_supply.tcl
+# The placement stage's repair is held to setup, on ideal clocks; hold is
+# repaired after the tree (place_setup_only.tcl).
+export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(TOP_HOOKS)/place_setup_only.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_HOOKS)/rebuffer_chains.tcl
 
 # ----------------------------------------------------------------------------
