@@ -49,6 +49,8 @@ zone-route-11   pwb_zone  GDS, sign-off        +0.135    0          +0.030     0
 top-route-13    pwb_top   detailed route       -0.57     -17.91     +0.01      0          0      die 4,823.04 x 2,184.84 um
 zone-route-12   pwb_zone  GDS, sign-off        +0.135    0          +0.030     0          0      29,751 cells, 58.6% of core
 top-route-14    pwb_top   detailed route       -0.69     -11.81     +0.02      0          0      die 4,823.04 x 2,184.84 um
+zone-route-13   pwb_zone  GDS, sign-off        +0.135    0          +0.030     0          0      29,751 cells, 58.6% of core
+top-route-15    pwb_top   GDS, sign-off        +0.002    0          +0.040     0          0      die 4,823.04 x 2,184.84 um
 ==============  ========  ===================  ========  =========  =========  =========  =====  ===========================
 
 Run ``zone-place-2 a`` is the flow of ``zone-place-1`` on the RTL of commit
@@ -116,7 +118,13 @@ Runs ``zone-route-12`` and ``top-route-14`` are the closing run
 whose build folder held ``closing-7``'s partition stages, unchanged by
 content, so that ``zone-route-12`` is the database of ``zone-route-11``
 signed off again; ``top-route-14``'s figures are those of the repair
-stage's extraction before repair.
+stage's extraction before repair. Runs ``zone-route-13`` and
+``top-route-15`` are the closing run ``closing-9``, one ``make signoff``
+from a clean checkout of commit ``95c1c0d`` with an empty build folder on
+a new machine, stopped in the top's global routing and started again at
+commit ``3797c36``, which rebuilt the top from synthesis; both carry the
+sign-off command's figures (the top's worst setup is that of shift and
+capture; func and mbist read +0.188 ns).
 "n/r" marks a figure that the run did not report.
 
 2 Records
@@ -183,6 +191,11 @@ stage's extraction before repair.
   the window's south band, the placement trials that widened the window,
   the placement made to repeat, and the top built again on
   ``closing-7``'s partition (runs ``zone-route-12`` and ``top-route-14``)
+* ``closing-9.rst``: a clean ``make signoff`` on a new machine, the
+  placement stage's hold buffers on ideal clocks traced as the cause of the
+  repair stage's markers and taken out, and the first top to pass every
+  sign-off check but the mutants (runs ``zone-route-13`` and
+  ``top-route-15``)
 
 3 Pictures
 ----------
@@ -195,5 +208,5 @@ on run ``top-place-3``. ``pwb_zone_cts_overflow.png`` shows the overflow of
 ``zone-route-1`` after the tree, from the same script as the partition's
 other pictures. ``pwb_zone_route.png`` is the routed partition of run
 ``zone-route-6``, from ``make zone-route-image``, and ``pwb_top_route.png``
-the routed top of run ``top-route-10``, from the final report of the flow
+the routed top of run ``top-route-15``, from the final report of the flow
 (reduced to 1,200 pixels wide with ImageMagick).
