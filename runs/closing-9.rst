@@ -166,7 +166,20 @@ equal the recipe run's.
 Commit ``22a3999`` removes the setup row and writes ``runs/signoff.csv``
 from the recipe run's reports (``make record-figures``). A second top
 sign-off at that commit, on the same databases (folder
-``build/signoff/pwb_top-second``, -j 6), reads: SECOND_VERDICT
+``build/signoff/pwb_top-second``, -j 6, 22:01 to 23:00), reads:
+
+.. code-block:: text
+
+   PASS  slack        78 of 78 items passed
+   OPEN  mutants      1 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF OPEN pwb_top (not signed off): 29 passed; open: mutants; not applicable: lock, frozen, rebuilt, faults
+
+The lock check is not applicable in the run's checkout, which has no
+locked files beside it; ``signoff lock`` in the project's checkout reads
+LOCK PASS (0 of 2 locked files missing or changed).
 
 5 The project's own checks and gate simulations
 -----------------------------------------------

@@ -28,12 +28,13 @@ there, read every partition stage unchanged and built the top again from
 synthesis. Its partition run is `zone-route-13` and its top run
 `top-route-15`. The top's detailed routing took 24 minutes (106 in
 `closing-8`) and its repair stage 36, with no routing left at its bound.
-That run's top sign-off failed only on two things that it asked the
-project to record: the setup row of `signoff/pending`, under which nothing
-failed any more, and the record figures of `runs/signoff.csv`, which were
-`closing-6`'s. Commit `22a3999` removes the row and writes the figures
-from that run, and a second sign-off run of the same top at that commit
-reads them (section below). Commit `1e03d23` restates in the flat timing
+That run's top sign-off ended in SIGNOFF FAIL on two of the project's own
+records besides the open mutants row: the setup row of `signoff/pending`,
+under which nothing failed any more, and the record figures of
+`runs/signoff.csv`, which were `closing-6`'s. Commit `22a3999` removes the
+row and writes the figures from that run, and a second sign-off run of the
+same top databases at that commit ended in `SIGNOFF OPEN pwb_top (not
+signed off): 29 passed; open: mutants`. Commit `1e03d23` restates in the flat timing
 check the cut that the func and mbist SDCs make to the partitions'
 `scan_in` pins, which flat timing had dropped; with it, the project's own
 flat checks pass on the same run.
@@ -114,7 +115,8 @@ Closed:
   `zone-route-13`) repeats the figures of `zone-route-11` and
   `zone-route-12`, with the leaf padding that took its own clock spread
   from 0.594 to 0.471 ns;
-- at the top of `closing-9` (run `top-route-15`): setup in every mode and
+- at the top of `closing-9` (run `top-route-15`, SIGNOFF OPEN with the
+  mutants row alone open): setup in every mode and
   corner (the MBIST fail cone of `closing-6` is gone since commit
   `15c67df`), hold, recovery and removal, slew, capacitance, fanout, clock
   slew and port skew, antennas, DRC, LVS, routing, IR, power, the levels
