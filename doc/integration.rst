@@ -6,7 +6,7 @@ Tamega-PWB integration notes
 =======
 
 ``pwb_top`` is delivered as one hard block with a die of 4,823.04 x
-2,184.84 um (run ``top-route-12``), which holds the four zone-port partitions
+2,184.84 um (run ``top-route-16``), which holds the four zone-port partitions
 ``u_zone0`` to ``u_zone3``, their 20 SRAM macros and the fabric master. The
 zone DMA engines adjoin its south edge and the NoC router is reached from its
 north edge. The clock, the resets, the AXI4-Lite port and the test pins enter
@@ -49,36 +49,34 @@ arrival. The figures of the routed design are given in the following table
 ==========================================  =================  ==================================
 Figure                                      Value              Run
 ==========================================  =================  ==================================
-Partition sinks from its clock pin          1.47 to 2.01 ns    zone-route-4, extracted
-Partition mean latency from its clock pin   1.89 ns            zone-route-5, extracted
-Partition sinks, flat                       3.942 to 4.685 ns  top-route-12 and zone-route-10,
-                                                               extracted, flat clock check
-Spread inside one partition, flat           0.623 ns           top-route-12 and zone-route-10,
+Partition mean arrival from its clock pin   1.893 ns           zone-route-14, sign-off
+Partition skew, alone                       0.471 ns           zone-route-14, sign-off
+Partition sinks, flat                       3.958 to 4.509 ns  top-route-16 and zone-route-14,
                                                                flat clock check
-Top clk_core flops and latches, flat        up to 4.353 ns     top-route-12, flat clock check
-clk_cfg flops and latches, flat             4.047 to 4.110 ns  top-route-12, flat clock check
-clk_cfg divider clock pin                   2.875 ns           top-route-12, flat clock check
-Insertion, func, shift and capture          4.685 ns           top-route-12 and zone-route-10,
+Spread inside one partition, flat           0.494 to 0.495 ns  top-route-16 and zone-route-14,
                                                                flat clock check
-Skew over both levels, func, shift and      0.744 ns           top-route-12 and zone-route-10,
+Top clk_core flops and latches, flat        up to 4.357 ns     top-route-16, flat clock check
+                                            (4.502 ns, shift
+                                            and capture)
+clk_cfg flops and latches, flat             4.129 to 4.224 ns  top-route-16, flat clock check
+clk_cfg divider clock pin                   2.855 ns           top-route-16, flat clock check
+Insertion, func, shift and capture          4.509 ns           top-route-16 and zone-route-14,
+                                                               flat clock check
+Skew over both levels, func, shift and      0.551 ns           top-route-16 and zone-route-14,
 capture                                                        flat clock check
 ==========================================  =================  ==================================
 
 The divider's clock pin is tapped early by design and launches data to no
 other register, since the divider is kept off the scan chains, so it stands
-outside the skew set in every mode. In the closing run ``closing-6`` (runs
-``zone-route-10`` and ``top-route-12``, the release databases) the
-insertion meets its limit in every mode with 0.415 ns to spare, and the
-skew misses by 0.044 ns at the slow corner in func, shift and capture; the
-fast corner meets both (2.154 ns and 0.443 ns). The skew runs from the
-partitions' MBIST capture registers, the earliest sinks of each partition,
-to its tag registers, 0.623 ns inside one partition, and the four
-partition pins arrive up to 0.12 ns apart (section 11). The port budgets
-count from the mean arrival that the mode SDCs compute when they are read
-on the hand-off netlist and SPEF (section 10), and the SoC balances its
-clock at the zone DMA engines and the fabric's port to that arrival. The
-earlier top ``top-route-7`` met both limits (5.089 ns and 0.670 ns) with a
-later insertion.
+outside the skew set in every mode. In the closing run ``closing-10`` (runs
+``zone-route-14`` and ``top-route-16``) both limits are met in every mode:
+at the slow corner the insertion has 0.591 ns to spare and the skew
+0.149 ns, and the fast corner reads 2.083 ns and 0.339 ns. The earliest
+data sinks are read-data input registers of ``u_zone3`` and the latest the
+tag cover registers of ``u_zone2``. The port budgets count from the mean arrival
+that the mode SDCs compute when they are read on the hand-off netlist and
+SPEF (section 10), and the SoC balances its clock at the zone DMA engines
+and the fabric's port to that arrival.
 
 2.3 The AXI4-Lite master
 ------------------------
@@ -137,9 +135,9 @@ the interface specification. ``test_mode`` is held low in functional
 operation, because while it is high the raw reset pins reach the flops
 without synchronizers.
 
-The reset recovery of the top's tracker misses by 1.20 ns on 311 reset pins
-at the slow corner (run ``top-route-2``), so the release is not yet timed
-clean (section 11).
+The reset recovery and removal of every register behind these resets are
+met after extraction in every mode and corner, with +0.402 ns of recovery
+at the slow corner at the top (run ``top-route-16``).
 
 4 Flush before a core reset
 ===========================
@@ -218,7 +216,7 @@ core ring meets it, and the SoC ring must connect all ten of each rail.
 Each tap is a pin 20 um wide along the ring and 9 um deep, on the 5 nm
 drawing grid. No supply is taken from the east or west edges. The tap
 centres are given in the following table, with x measured from the west
-edge of the die (run ``top-route-3``).
+edge of the die (run ``top-route-16``).
 
 =====  ======  ==============================================================
 Rail   Edge    x (um)
@@ -228,14 +226,14 @@ both   north   301.44, 904.32, 1,507.20, 2,110.08, 2,712.96, 3,315.84,
 both   south   1,446.91, 3,376.13
 =====  ======  ==============================================================
 
-The block draws 260.9 mW at the peak workload (``merge_stress``, typical
+The block draws 260.1 mW at the peak workload (``merge_stress``, typical
 corner), which counts each partition at the 42.7 mW of its own run (runs
-``top-route-3`` and ``zone-route-5``). That is 217 mA per rail at 1.20 V and
-272 mA at 1.25 times the workload's power, a mean of 22 mA and 27 mA per
+``top-route-16`` and ``zone-route-14``). That is 217 mA per rail at 1.20 V and
+271 mA at 1.25 times the workload's power, a mean of 22 mA and 27 mA per
 tap. The current of each tap on the routed design at 1.25 times the
 workload's power is given in section 8.2 of the specification (run
-``top-route-3``). The north taps carry 26.4 to 40.4 mA each on either rail,
-and the south taps at most 4.0 mA.
+``top-route-16``). The north taps carry 26.1 to 40.2 mA each on either
+rail, and the south taps at most 3.8 mA.
 
 7.3 IR budget
 -------------
@@ -245,19 +243,21 @@ covers the block from its taps down, and the drop in the SoC ring is outside
 it. It is shared between the levels as in the following table, with the
 measured drops at the workload's power.
 
-==========  ====================  ==========================  ==================
+==========  ====================  ==========================  ==================================
 Level       Share at 1.25 x peak  Limit at workload power     Measured
-==========  ====================  ==========================  ==================
-Top         1.4%                  1.12%                       0.39% (top-route-3)
-Partition   0.6%                  0.48%                       0.13% (zone-route-5)
-==========  ====================  ==========================  ==================
+==========  ====================  ==========================  ==================================
+Top         1.4%                  1.12%                       0.386% VDD, 0.345% VSS
+                                                              (top-route-16)
+Partition   0.6%                  0.48%                       0.096% VDD, 0.131% VSS
+                                                              (zone-route-14)
+==========  ====================  ==========================  ==================================
 
 The summed drop at 1.25 times the workload's power and the DC current
-density of each grid layer and via are given in section 8.2 of the
-specification, from the project's checks (``make own-checks``) on runs
-``top-route-3`` and ``zone-route-5``. Both pass. The summed drop is 0.603%
-on VDD and 0.596% on VSS against 2%, and the most loaded shape, a Metal1
-rail of the top, carries 30.7% of the LEF limit against 70%.
+density of each grid layer and via come from the project's checks
+(``make own-checks``) on runs ``top-route-16`` and ``zone-route-14``. Both
+pass. The summed drop is 0.602% on VDD and 0.595% on VSS against 2%, and
+the most loaded shape, a Metal1 rail of the top, carries 30.4% of the LEF
+limit against 70% (the partition's, 21.7%).
 
 8 Test
 ======
@@ -270,8 +270,9 @@ The block has 16 scan chains, chain k from ``scan_in[k]`` to
 then through a segment of top flops. A lockup latch (sg13g2_dllrq_1) is
 placed where a chain leaves a partition and where it passes from the
 ``clk_cfg`` branch to ``clk_core``. No chain ends on a synchronizer's first
-stage. Each chain holds 1,421 partition flops and about 441 top flops (run
-``top-route-2``).
+stage. A chain is 1,864 to 1,867 shift cycles long from ``scan_in`` to
+``scan_out``, 1,427 of them in its partition and 437 to 440 in the top, as
+traced by the gate-level shift simulation of the final netlists (runs ``zone-route-14`` and ``top-route-16``).
 
 8.2 Modes
 ---------
@@ -358,10 +359,10 @@ new views.
 
 ``make handoff`` builds the following views of each level from the final
 databases of the build into ``build/handoff``, and fails when any input is
-missing. The views of the release come from runs ``zone-route-10`` and
-``top-route-12`` of the closing run ``closing-6`` (manifest at commit
-``32d85e2``, checkout clean, 26 views). The SRAM macros are taken from the PDK and are not part of the
-hand-off.
+missing. The views of the release come from runs ``zone-route-14`` and
+``top-route-16`` of the closing run ``closing-10`` (manifest at commit
+``5ef8e48``, checkout clean, 26 views). The SRAM macros are taken from the
+PDK and are not part of the hand-off.
 
 ==========  ==============================================  ================================================
 View        Content                                         Use
@@ -392,19 +393,21 @@ level's extraction once per corner with its capacitance unit scaled by 1.12,
 11 Known limitations
 ====================
 
-Release 1.0 is not signed off. The misses that bear on integration are given
-below, each with its run, and every miss stands with its figure in
-``signoff/pending``.
+The partition is signed off. The top meets every sign-off check but its
+mutants check, so it is not signed off; that open item stands in
+``signoff/pending``. The items below bear on integration, each with its run.
 
-* Top setup after extraction misses by 0.321 ns on 21 endpoints in func and
-  mbist (``top-route-12``): the MBIST fail status registers, whose load
-  waits for the four partitions' ``mbist_done``. The memory test reports
-  its result through them (section 8.3), so at the slow corner the fail
-  status that they capture in the cycle when the last partition is done is
-  not guaranteed; func traffic does not use these registers. Setup meets in shift and capture.
-* Flat clock skew is 0.744 ns against 0.7 ns at the slow corner (section
-  2.2); the insertion meets.
-* Timed flat across both levels, the MBIST fail cone misses setup by
-  0.444 ns at the slow corner; flat hold meets in every mode and corner.
+* The top's mutants check catches 25 of 30 mutants against 26. The five
+  survivors showed no difference at any port in the probes that
+  ``signoff/pending`` records, so the miss is one of the bench's reach,
+  not a known fault of the design.
+* Setup in shift and capture has +0.002 ns at the slow corner, on the
+  test-mode wire of ``rst_core_n`` to ``u_zone3``'s pin against its
+  3.0 ns bound (section 5), and hold has +0.040 ns at the top and
+  +0.030 ns flat (``top-route-16``, flat timing check). Both are met with
+  little to spare.
+* The partition pin ``u_zone3/ord_id[15]`` drives 10 cells in the top. The
+  kit's cells have a fanout limit of 8; the partition's timing view sets
+  none on its pins, and sign-off's electrical check passes.
 * The SPEF of each corner scales the nominal extraction's capacitance and
   keeps its resistance (section 10).

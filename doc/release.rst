@@ -12,40 +12,39 @@ instances of the partition ``pwb_zone``. The RTL is frozen at commit
 top's die at 4,823.04 x 2,184.84 um; later RTL changes each answer a failing
 run.
 
-Release 1.0 is commit ``32d85e2``, built by the closing run ``closing-6``
-(runs ``zone-route-10`` and ``top-route-12``). **The release is not signed
-off.** The partition signs off; the top misses the targets listed in
-section 4, each after at least three different attempts, and the hand-off
-goes on from the closing run's databases, which are the best routed ones of
-the project, as the requirements provide for such misses.
+Release 1.1 is commit ``5ef8e48``, built by the closing run ``closing-10``
+(runs ``zone-route-14`` and ``top-route-16``), one ``make signoff`` from a
+clean checkout with an empty build folder. **The release is not signed
+off.** The partition signs off; the top meets every sign-off check but its
+mutants check, which stands open after three different attempts
+(section 4), and the hand-off goes on from the closing run's databases, as
+the requirements provide for such misses. Release 1.0 (commit ``32d85e2``,
+closing run ``closing-6``) is superseded; its record is kept in
+``runs/closing-6.rst``.
 
 2 Sign-off
 ==========
 
 The sign-off command (1.6d) was run with ``--release`` on both levels of
-``closing-6``, in the run's own build folder. The release runs are given in
-the following table.
+``closing-10``, in the run's own build folder, each into a folder of its
+own beside the sign-off runs of ``make signoff``. The release runs are
+given in the following table.
 
 ==========  ==================  ==================  =====================================
 Level       Release run         Commit              Verdict
 ==========  ==================  ==================  =====================================
-pwb_zone    zone-route-10       32d85e2             SIGNOFF PASS (29 checks passed)
-pwb_top     top-route-12        32d85e2             SIGNOFF FAIL (26 checks passed)
+pwb_zone    zone-route-14       5ef8e48             SIGNOFF PASS (29 checks passed)
+pwb_top     top-route-16        5ef8e48             SIGNOFF FAIL (29 checks passed)
 ==========  ==================  ==================  =====================================
 
-The top's release run failed four checks. The mutants (25 of 30 caught)
-and setup at the slow corner in func and mbist (-0.321 ns on 21 endpoints)
-are open rows of ``signoff/pending``; a release run counts them as
-failures, since nothing may be open in one. The slack and electrical
-checks also failed the pending rows for hold and fanout, because nothing
-failed under them any more: hold meets (+0.052 ns at the fast corner) and
-no pin exceeds its fanout limit, and both rows are now removed. The record
-check failed one figure, excepted endpoints 28,324 against the 28,316
-recorded from the closing run before; ``runs/signoff.csv`` now holds this
-run's figures, and no sign-off run has read it yet. Every other check
-passed, DRC, LVS, IR and the gate simulations among them. The sign-off run
-of ``make signoff`` on the same databases, without ``--release``, is
-recorded in ``runs/closing-6.rst``.
+The top's release run failed one check, the mutants (25 of 30 caught
+against 26), an open row of ``signoff/pending``, which a release run
+counts as a failure, since nothing may be open in one. Every other check
+passed, setup, hold, recovery, DRC, LVS, IR, the levels check, the record
+figures and the gate simulations among them. The sign-off runs of
+``make signoff`` on the same databases, without ``--release``, read
+SIGNOFF PASS for the partition and SIGNOFF OPEN for the top, and are
+recorded in ``runs/closing-10.rst``.
 
 3 Views
 =======
@@ -60,8 +59,8 @@ following table.
 ==========  ==================================  ==================================
 Level       Database (SHA-256, first 12)        Commit, checkout
 ==========  ==================================  ==================================
-pwb_zone    6_final.odb, de80d1a0712f           32d85e2, clean, 26 views in all
-pwb_top     6_final.odb, 44db5e1b785d           32d85e2, clean, 26 views in all
+pwb_zone    6_final.odb, d8547aac7e2e           5ef8e48, clean, 26 views in all
+pwb_top     6_final.odb, 5ca1e293ce04           5ef8e48, clean, 26 views in all
 ==========  ==================================  ==================================
 
 4 Known limitations
@@ -70,15 +69,14 @@ pwb_top     6_final.odb, 44db5e1b785d           32d85e2, clean, 26 views in all
 Every open item stands with its figure in ``signoff/pending``, and section
 11 of the integration notes gives those that bear on integration.
 
-* Top setup misses by 0.321 ns at the slow corner on the 21 MBIST fail
-  status registers (func and mbist), whose load waits for the four
-  partitions' ``mbist_done``; flat, by 0.444 ns on 23 endpoints. At the
-  slow corner the fail status captured in the cycle when the last
-  partition is done is not guaranteed.
-* Flat clock skew is 0.744 ns against 0.7 ns at the slow corner, most of
-  it the spread inside each partition; the insertion meets (4.685 ns).
-* The top's mutants: 25 of 30 caught against 26; the five survivors showed
+* The top's mutants: 25 of 30 caught against 26. The five survivors showed
   no difference at any port in the probes recorded in ``signoff/pending``.
+* Setup in shift and capture has +0.002 ns at the slow corner on the
+  test-mode wire of ``rst_core_n`` to ``u_zone3``; top hold has +0.040 ns
+  and flat hold +0.030 ns.
+* The partition pin ``u_zone3/ord_id[15]`` drives 10 cells against the
+  kit's fanout of 8; the partition's view sets no limit, and sign-off's
+  electrical check passes.
 
 The hand-off SPEF of each corner scales the nominal extraction's capacitance
 as sign-off reads it and keeps its resistance, because the kit gives one set

@@ -51,6 +51,8 @@ zone-route-12   pwb_zone  GDS, sign-off        +0.135    0          +0.030     0
 top-route-14    pwb_top   detailed route       -0.69     -11.81     +0.02      0          0      die 4,823.04 x 2,184.84 um
 zone-route-13   pwb_zone  GDS, sign-off        +0.135    0          +0.030     0          0      29,751 cells, 58.6% of core
 top-route-15    pwb_top   GDS, sign-off        +0.002    0          +0.040     0          0      die 4,823.04 x 2,184.84 um
+zone-route-14   pwb_zone  GDS, sign-off        +0.135    0          +0.030     0          0      29,751 cells, 58.6% of core
+top-route-16    pwb_top   GDS, sign-off        +0.002    0          +0.040     0          0      die 4,823.04 x 2,184.84 um
 ==============  ========  ===================  ========  =========  =========  =========  =====  ===========================
 
 Run ``zone-place-2 a`` is the flow of ``zone-place-1`` on the RTL of commit
@@ -124,7 +126,11 @@ from a clean checkout of commit ``95c1c0d`` with an empty build folder on
 a new machine, stopped in the top's global routing and started again at
 commit ``3797c36``, which rebuilt the top from synthesis; both carry the
 sign-off command's figures (the top's worst setup is that of shift and
-capture; func and mbist read +0.188 ns).
+capture; func and mbist read +0.188 ns). Runs ``zone-route-14`` and
+``top-route-16`` are the closing run ``closing-10``, one uninterrupted
+``make signoff`` from a clean checkout of commit ``5ef8e48`` with an
+empty build folder, whose final databases are the same bytes as
+``zone-route-13``'s and ``top-route-15``'s.
 "n/r" marks a figure that the run did not report.
 
 2 Records
@@ -196,6 +202,10 @@ capture; func and mbist read +0.188 ns).
   repair stage's markers and taken out, and the first top to pass every
   sign-off check but the mutants (runs ``zone-route-13`` and
   ``top-route-15``)
+* ``closing-10.rst``: one uninterrupted ``make signoff`` from a clean
+  checkout at commit ``5ef8e48``, the same databases as ``closing-9``,
+  with release runs of both levels (runs ``zone-route-14`` and
+  ``top-route-16``)
 
 3 Pictures
 ----------
@@ -208,5 +218,6 @@ on run ``top-place-3``. ``pwb_zone_cts_overflow.png`` shows the overflow of
 ``zone-route-1`` after the tree, from the same script as the partition's
 other pictures. ``pwb_zone_route.png`` is the routed partition of run
 ``zone-route-6``, from ``make zone-route-image``, and ``pwb_top_route.png``
-the routed top of run ``top-route-15``, from the final report of the flow
+the routed top of run ``top-route-15`` (the same database as
+``top-route-16``), from the final report of the flow
 (reduced to 1,200 pixels wide with ImageMagick).

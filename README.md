@@ -8,36 +8,27 @@ earlier write of their port and ID has completed on the fabric. The design
 has two levels: the partition `pwb_zone`, hardened once and placed four times
 with five SRAM macros each, and the top `pwb_top`.
 
-![Routed top (run top-route-15 of the closing run closing-9), four partitions in a row under the strip](runs/pwb_top_route.png)
+![Routed top (run top-route-15 of the closing run closing-9, the same database as top-route-16 of closing-10), four partitions in a row under the strip](runs/pwb_top_route.png)
 
-Release 1.0 is commit `32d85e2`, built by the closing run `closing-6`.
-**The design is not signed off.** The partition `pwb_zone` passes
-sign-off (SIGNOFF PASS). The top `pwb_top` meets every sign-off check but
-one: its mutants check reads 25 of 30 caught against 26, an open row of
-`signoff/pending`, so its best verdict is SIGNOFF OPEN.
+Release 1.1 is commit `5ef8e48`, built by the closing run `closing-10`
+(`doc/release.rst`). **The design is not signed off.** The partition
+`pwb_zone` passes sign-off (SIGNOFF PASS). The top `pwb_top` meets every
+sign-off check but one: its mutants check reads 25 of 30 caught against
+26, an open row of `signoff/pending`, so its best verdict is SIGNOFF OPEN,
+and its release run (`--release`) ends in SIGNOFF FAIL on that check
+alone.
 
-The figures below come from the closing run `closing-9`
-(`runs/closing-9.rst`): one `make signoff THREADS=4` from a clean checkout
-of commit `95c1c0d` with an empty build folder, on a machine that held no
-earlier build. At 19:00, in the top's global routing, it was stopped and
-its checkout moved to commit `3797c36`, which holds the top's placement
-repair to setup (the placement stage had put 1,453 hold buffers on ideal
-clocks, 357 of them at the partitions' drain pins, where the repair
-stage's router markers had gathered); `make signoff` was started again
-there, read every partition stage unchanged and built the top again from
-synthesis. Its partition run is `zone-route-13` and its top run
-`top-route-15`. The top's detailed routing took 24 minutes (106 in
-`closing-8`) and its repair stage 36, with no routing left at its bound.
-That run's top sign-off ended in SIGNOFF FAIL on two of the project's own
-records besides the open mutants row: the setup row of `signoff/pending`,
-under which nothing failed any more, and the record figures of
-`runs/signoff.csv`, which were `closing-6`'s. Commit `22a3999` removes the
-row and writes the figures from that run, and a second sign-off run of the
-same top databases at that commit ended in `SIGNOFF OPEN pwb_top (not
-signed off): 29 passed; open: mutants`. Commit `1e03d23` restates in the flat timing
-check the cut that the func and mbist SDCs make to the partitions'
-`scan_in` pins, which flat timing had dropped; with it, the project's own
-flat checks pass on the same run.
+The figures below come from the closing run `closing-10`
+(`runs/closing-10.rst`): one uninterrupted `make signoff THREADS=4` from a
+clean checkout of commit `5ef8e48` with an empty build folder and an empty
+HOME, in 4 hours, not stopped or restarted. Its partition run is
+`zone-route-14` and its top run `top-route-16`. Both final databases are the same bytes as those of the
+closing run before it (`closing-9`, runs `zone-route-13` and
+`top-route-15`), so the figures repeat that run's. The sign-off command
+reads SIGNOFF PASS for the partition and `SIGNOFF OPEN pwb_top (not signed
+off): 29 passed; open: mutants` for the top, and the project's own checks
+and gate simulations pass on the same build. The commits after `5ef8e48`
+change only documents and run records.
 
 The RTL was frozen at commit `a6b61d0` with the partition outline at
 1,138.08 x 1,629.18 um and the top's die at 4,823.04 x 2,184.84 um. Later
@@ -48,12 +39,10 @@ listed below and in `signoff/pending`.
 ## Targets and results
 
 The table gives each target of the specification beside its measured value.
-Figures come from the closing run `closing-9`, recorded in
-`runs/closing-9.rst`: partition run `zone-route-13` and top run
-`top-route-15` with the sign-off command's figures (the builds at commit
-`3797c36`), and the project's own checks and gate simulations on those
-runs, with the scripts of that commit except where a row names commit
-`1e03d23`.
+Figures come from the closing run `closing-10`, recorded in
+`runs/closing-10.rst`: partition run `zone-route-14` and top run
+`top-route-16` with the sign-off command's figures, and the project's own
+checks and gate simulations on those runs, all at commit `5ef8e48`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -62,23 +51,23 @@ runs, with the scripts of that commit except where a row names commit
 | Line and branch coverage | 90% each | 100% and 100% at both levels | sign-off coverage check |
 | Mutants caught, all modules | 26 of 30 | partition 27, top 25 (open) | sign-off mutants check |
 | Mutants caught, control logic | 14 of 20 | partition 18, top 19 | sign-off mutants check |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +0.135 ns slow, hold +0.030 ns fast) | zone-route-13 |
-| Top setup, extracted | met | +0.188 ns in func and mbist at the slow corner; +0.002 ns in shift and capture, on the test-mode reset wire from `rst_core_n` to `u_zone3/rst_core_n` against its 3.0 ns bound | top-route-15 |
-| Top reset recovery | met | +0.402 ns at the slow corner | top-route-15 |
-| Top hold | met | +0.040 ns (shift and capture, slow corner), +0.054 ns at the fast corner | top-route-15 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met at both levels; the top's repair stage, which counts the kit's limit of 8 on every driver, reads one net of 10 loads driven by a partition pin (`u_zone3/ord_id[15]`), whose view sets no limit | zone-route-13, top-route-15 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +0.135 ns slow, hold +0.030 ns fast) | zone-route-14 |
+| Top setup, extracted | met | +0.188 ns in func and mbist at the slow corner; +0.002 ns in shift and capture, on the test-mode reset wire from `rst_core_n` to `u_zone3/rst_core_n` against its 3.0 ns bound | top-route-16 |
+| Top reset recovery | met | +0.402 ns at the slow corner | top-route-16 |
+| Top hold | met | +0.040 ns (shift and capture, slow corner), +0.054 ns at the fast corner | top-route-16 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met at both levels; the top's repair stage, which counts the kit's limit of 8 on every driver, reads one net of 10 loads driven by a partition pin (`u_zone3/ord_id[15]`), whose view sets no limit | zone-route-14, top-route-16 |
 | Clock slew at the typical corner | at most 150 ps | 68 ps (partition), 51 ps (top) | both runs |
 | Partition utilization at the floorplan | 53% +- 3% | 51.6% | CI floorplan check |
 | Channels between partitions | at most 40 um, empty | 39.84 um, no cells | own floorplan check |
 | Strip density with 20% growth | at most 40% | 39.4% at the frozen outline | own floorplan check |
-| Top outline | about 2:1 | 4,823.04 x 2,184.84 um (2.21:1) | top-route-15 |
+| Top outline | about 2:1 | 4,823.04 x 2,184.84 um (2.21:1) | top-route-16 |
 | Global-route overflow before detailed routing | 0 | 0 at both levels | both runs |
-| DRC, LVS, routing | clean | clean at both levels | zone-route-13, top-route-15 |
-| Antennas | clean | clean at both levels | zone-route-13, top-route-15 |
+| DRC, LVS, routing | clean | clean at both levels | zone-route-14, top-route-16 |
+| Antennas | clean | clean at both levels | zone-route-14, top-route-16 |
 | Static IR drop at the workload's power | partition 0.48%, top 1.12% | partition 0.096% VDD, 0.131% VSS; top 0.386% VDD, 0.345% VSS | both runs |
 | IR drop at 1.25 x peak power, summed over the levels | 2% per rail | 0.602% VDD, 0.595% VSS | own IR check |
 | Grid current density | under 70% of the LEF limits | top Metal1 rails 30.4%, partition Metal1 rails 21.7% at most | own current-density check |
-| Flat timing of both levels | met | setup +0.135 ns in func and mbist, +1.055 ns in shift and capture, at the slow corner; hold +0.030 ns at the fast corner, every mode (flat timing check of commit `1e03d23`; -0.292 ns on two scan paths in func and mbist with the check of commit `3797c36`) | own flat timing check |
+| Flat timing of both levels | met | setup +0.135 ns in func and mbist, +1.055 ns in shift and capture, at the slow corner; hold +0.030 ns at the fast corner, every mode | own flat timing check |
 | Clock insertion delay | at most 5.1 ns | 4.509 ns at a `u_zone2` flop, every mode (2.083 ns at the fast corner) | own flat clock check |
 | Clock skew across the hierarchy | at most 0.7 ns | 0.551 ns at the slow corner, 0.339 ns at the fast corner, every mode | own flat clock check |
 | Scan, reset and MBIST on the final netlists | chains shift, no unknown control output, 20 macros pass, a stuck bit found at its macro | pass: the full design's 16 chains of 1,864 to 1,867 flops, the top's own 16 of 437 to 440 and the partition's 4 of 1,427 shift; no control output unknown through reset; the 20 macros pass; a stuck read bit is reported at `u_zone2/u_odd_high` alone | `make gatesim` |
@@ -108,42 +97,45 @@ Closed:
   the power-up, crossing and interface review cases, coverage and mutants
   in CI;
 - one SDC per mode at each level, with early sign-off of both levels in CI;
-- five `make signoff` runs from a clean checkout that reached the sign-off
-  command (`closing-1` to `closing-3`, `closing-6` and `closing-9`), each
-  rebuilding the partition exactly as signed off (SIGNOFF PASS; with
-  `--release` in `closing-6`); `closing-9`'s partition (run
-  `zone-route-13`) repeats the figures of `zone-route-11` and
-  `zone-route-12`, with the leaf padding that took its own clock spread
-  from 0.594 to 0.471 ns;
-- at the top of `closing-9` (run `top-route-15`, SIGNOFF OPEN with the
-  mutants row alone open): setup in every mode and
-  corner (the MBIST fail cone of `closing-6` is gone since commit
-  `15c67df`), hold, recovery and removal, slew, capacitance, fanout, clock
-  slew and port skew, antennas, DRC, LVS, routing, IR, power, the levels
-  check, coverage, the record figures (since commit `22a3999`) and the gate
-  simulations from random starts all pass; the top's repair stage ends
-  with no setup, hold, slew, capacitance or antenna violation;
-- in the project's own checks on `top-route-15`: flat clock insertion and
+- six `make signoff` runs from a clean checkout that reached the sign-off
+  command (`closing-1` to `closing-3`, `closing-6`, `closing-9` and
+  `closing-10`), each rebuilding the partition exactly as signed off
+  (SIGNOFF PASS; with `--release` in `closing-6` and `closing-10`);
+  `closing-10` ran uninterrupted at commit `5ef8e48` and rebuilt both
+  final databases byte for byte as `closing-9` had them;
+- at the top of `closing-10` (run `top-route-16`, SIGNOFF OPEN with the
+  mutants row alone open, and SIGNOFF FAIL on the mutants alone with
+  `--release`): setup in every mode and corner, hold, recovery and
+  removal, slew, capacitance, fanout, clock slew and port skew, antennas,
+  DRC, LVS, routing, IR, power, the levels check, coverage, the record
+  figures and the gate simulations from random starts all pass; the top's
+  repair stage ends with no setup, hold, slew, capacitance or antenna
+  violation;
+- in the project's own checks on `top-route-16`: flat clock insertion and
   skew in every mode at both corners (4.509 ns and 0.551 ns at the slow
-  corner), flat setup and hold in every mode at both corners (with the
-  flat timing check of commit `1e03d23`), IR summed over the levels at
-  1.25 times the workload's power (0.602% and 0.595%), grid current
-  density and the top floorplan (39.4% strip density with growth);
+  corner), flat setup and hold in every mode at both corners, IR summed
+  over the levels at 1.25 times the workload's power (0.602% and 0.595%),
+  grid current density and the top floorplan (39.4% strip density with
+  growth);
 - on the final netlists, the scan flush of every chain (the `clk_cfg`
   divider is kept off the chains and reported on its own line), the
   four-state reset simulation, MBIST over AXI4-Lite with the guard cycles at
   the 20 macros and MBIST with one stuck read bit (`make gatesim`);
 - `make handoff`, which writes the views of both levels with a manifest,
   SPEF once per extraction corner, and the result tables of the documents
-  generated from a run (`make results-tables`); release 1.0 (commit
-  `32d85e2`) with its notes (`doc/release.rst`).
+  generated from a run (`make results-tables`); release 1.1 (commit
+  `5ef8e48`, after release 1.0 at commit `32d85e2`) with its notes
+  (`doc/release.rst`) and the integration notes' figures from
+  `closing-10` (`doc/integration.rst`).
 
 Open:
 
-- mutants: 25 of 30 at the top against 26 (`top-route-15`, as in every run
+- mutants: 25 of 30 at the top against 26 (`top-route-16`, as in every run
   since `closing-3`); the five survivors showed no difference at any port,
   and a mutants run on commit `15c67df` drew the same five. This is the
-  one row of `signoff/pending`, and it keeps the top at SIGNOFF OPEN;
+  one row of `signoff/pending`; it has stood through three attempts at
+  better tests, and it keeps the top at SIGNOFF OPEN and its release run
+  at SIGNOFF FAIL;
 - the margins that are thin: top setup in shift and capture +0.002 ns on
   the test-mode reset wire to `u_zone3`, top hold +0.040 ns, flat hold
   +0.030 ns;
@@ -151,13 +143,8 @@ Open:
   (`u_zone3/ord_id[15]`, 10 loads), which repair leaves because the
   partition's view sets no fanout limit; sign-off's fanout check passes;
 - the partition's own placement stage still repairs hold on ideal clocks
-  (325 hold buffers in `zone-route-13`), as the top's did before commit
-  `3797c36`; the partition is signed off and was left as it is;
-- `closing-9`'s own checks and gate simulations ran with the scripts of
-  commit `3797c36`; the flat timing figures above were read again with
-  commit `1e03d23`'s check on the same run (`runs/closing-9.rst`);
-- the release run (`--release`) of the top was not run on `closing-9`; it
-  must end in SIGNOFF FAIL while the mutants row stands.
+  (325 hold buffers in `zone-route-14`), as the top's did before commit
+  `3797c36`; the partition is signed off and was left as it is.
 
 Every miss of the sign-off command stands in `signoff/pending` with its
 figure.
