@@ -207,7 +207,11 @@ three mode SDCs. The flow SDC of the top holds ``test_mode`` at 0 as func and
 mbist do, so that the reset bypass and the test clock path do not drive the
 functional placement. Shift times them with ``test_mode`` at 1. The same
 file leaves ``scan_en`` free, so that both inputs of every scan mux get hold
-repair.
+repair. From global routing on, the top's stages read ``flow_test.sdc``
+after the flow SDC. It frees ``test_mode`` and holds the test clock mux on
+its functional input, so that every repair after the tree also times the
+reset bypass from both reset ports, at the bounds of shift and capture,
+while the clocks and the register paths stay those of func.
 
 The top's exceptions are listed in the following table. The partition bounds
 its own 5.0 ns from its ``rst_core_n`` pin, and its timing view is written with
@@ -229,9 +233,16 @@ that pin cut.
        unconstrained. Each constant must go if the partition drives the bit.
    * - ``rst_core_n`` from the port to each partition's ``rst_core_n`` pin,
        3.0 ns maximum delay without clock latency
-     - func, shift, mbist, flow
+     - func, shift, mbist, flow, flow_test
      - The top's share of the reset path. It covers the top's wire of up to
        5 mm, on assertion and release.
+   * - ``test_mode`` free, the test clock mux's select held at 0 by case
+       analysis, and a false path from the ``test_mode`` port
+     - flow_test
+     - Every mode holds ``test_mode`` at one level, so no path starts at the
+       port. The mux keeps the functional clocks, so the paths that
+       ``test_mode`` opens are those of the reset bypass, which shift and
+       capture time.
    * - ``scan_en`` and ``scan_in`` at the shift budget of 10 ns, with a
        7-cycle setup multicycle (hold 6)
      - flow

@@ -144,13 +144,16 @@ top-scan: $(if $(filter $(TOP_BUILD),$(FINISH_SOURCE)),top-place)
 # except on clk_cfg. Hold is then repaired in func with one corner loaded at
 # a time, so that clk_cfg's latency is that corner's, then in capture, whose
 # session matches the test mux input first. Last, the reset bypass is
-# repaired in shift, where its nets are live.
+# repaired in shift, where its nets are live. The SDC that the tree writes
+# for the later stages takes flow_test.sdc, so that every repair from global
+# routing on also times the test-mode reset bypass.
 FINISH_HOLD = $(FINISH_ORFS_CTS) TOP_CAPTURE_SDC=$(FINISH_CAPTURE_SDC) run
 
 top-cts: top-scan
 	$(call finish_stage,cts,$(FINISH_STAMPS)/scan flow/pwb_top/cts_trunk.tcl flow/pwb_top/cts_balance.tcl \
 	    flow/pwb_top/cts_repair.tcl flow/pwb_top/cts_hold.tcl flow/pwb_top/cts_capture.tcl flow/pwb_top/cts_shift.tcl \
-	    constraints/pwb_top/flow.sdc constraints/pwb_top/capture.sdc constraints/pwb_top/shift.sdc, \
+	    constraints/pwb_top/flow.sdc constraints/pwb_top/flow_test.sdc constraints/pwb_top/capture.sdc \
+	    constraints/pwb_top/shift.sdc, \
 	  $(FINISH_RESULTS)/4_cts.odb, \
 	  rm -f $(FINISH_RESULTS)/4_* $(FINISH_RESULTS)/5_* $(FINISH_RESULTS)/6_* && \
 	  cp $(FINISH_FLOW_SDC) $(FINISH_RESULTS)/4_flow.sdc && \
@@ -163,7 +166,8 @@ top-cts: top-scan
 	    RUN_SCRIPT=$(FINISH_HOOKS)/cts_hold.tcl RUN_LOG_NAME_STEM=4_3_hold_slow && \
 	  $(FINISH_HOLD) TOP_HOLD_IN=4_3_hold_slow.odb \
 	    RUN_SCRIPT=$(FINISH_HOOKS)/cts_capture.tcl RUN_LOG_NAME_STEM=4_4_capture && \
-	  $(FINISH_ORFS_CTS) run RUN_SCRIPT=$(FINISH_HOOKS)/cts_shift.tcl RUN_LOG_NAME_STEM=4_5_shift)
+	  $(FINISH_ORFS_CTS) run RUN_SCRIPT=$(FINISH_HOOKS)/cts_shift.tcl RUN_LOG_NAME_STEM=4_5_shift && \
+	  cat $(CURDIR)/constraints/pwb_top/flow_test.sdc >> $(FINISH_RESULTS)/4_cts.sdc)
 
 # Global routing with the boundary diodes and antenna repair, and hold
 # repaired once more in capture, then detailed routing on 8 threads.

@@ -6,8 +6,9 @@
 # session that writes the repaired database reads the extraction of the one
 # before it. Repair runs twice, because each net that it changes is judged
 # on its placement estimate until it is routed and extracted again. Repair
-# loads both corners and the flow SDC. The hold session then loads the fast
-# corner alone, so that clk_cfg's latency is that corner's.
+# loads both corners and the route stage's SDC, which carries flow_test.sdc
+# and so times the test-mode reset bypass too. The hold session then loads
+# the fast corner alone, so that clk_cfg's latency is that corner's.
 
 source $::env(TOP_HOOKS_DIR)/keep_out.tcl
 source $::env(TOP_HOOKS_DIR)/cts_balance.tcl
