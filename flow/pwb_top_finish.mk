@@ -216,12 +216,16 @@ top-eco: top-route
 # A third repair round on the ECO's database, for the endpoints that the two
 # rounds of top-eco leave, then hold at the fast corner again. In closing-11
 # they left u_errors.error_id[1] at -0.23 ns on the extraction of the second
-# round, where a third took it over the limit.
+# round, where a third took it over the limit. This round first thins the
+# repeater chains on the paths that still miss on the extraction
+# (TOP_ECO_THIN, eco_thin.tcl): in run top-route-18 a third round without it left
+# the test-mode reset path into u_zone3 at -0.32 ns, where the rounds'
+# estimates read it met.
 top-eco-close: top-eco
-	$(call finish_stage,eco_close,$(FINISH_STAMPS)/eco, \
+	$(call finish_stage,eco_close,$(FINISH_STAMPS)/eco flow/pwb_top/eco_thin.tcl, \
 	  $(FINISH_RESULTS)/5_5_eco_close.odb, \
 	  rm -f $(FINISH_RESULTS)/5_5_* $(FINISH_RESULTS)/6_* && \
-	  $(FINISH_ECO_RUN) TOP_ECO_STEP=repair TOP_ECO_SDC=5_4_eco.sdc TOP_ECO_DB=5_4_eco.odb \
+	  $(FINISH_ECO_RUN) TOP_ECO_STEP=repair TOP_ECO_THIN=1 TOP_ECO_SDC=5_4_eco.sdc TOP_ECO_DB=5_4_eco.odb \
 	    TOP_ECO_SPEF=5_4_eco_after.spef TOP_ECO_OUT=5_5_eco_3.odb RUN_LOG_NAME_STEM=5_5_eco_repair_3 && \
 	  $(FINISH_ECO_EXTRACT) TOP_ECO_DB=5_5_eco_3.odb TOP_ECO_LABEL=round_3 RUN_LOG_NAME_STEM=5_5_eco_round_3 && \
 	  $(FINISH_ECO_RUN) TOP_ECO_STEP=hold TOP_ECO_SDC=5_4_eco.sdc CORNERS=fast TOP_ECO_DB=5_5_eco_3.odb \

@@ -286,9 +286,20 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# The closing round first thins repeater chains (eco_thin.tcl), before the
+# global router's incremental mode.
+set thin [expr { $step eq "repair" && [info exists ::env(TOP_ECO_THIN)] && $::env(TOP_ECO_THIN) }]
+if { $thin } {
+  source $::env(TOP_HOOKS_DIR)/eco_thin.tcl
+  set thinned [eco_thin_before]
+}
+
 # Filler comes out so that repair has room, and goes back after routing.
 remove_fillers
 global_route -start_incremental
+if { $thin } {
+  eco_thin_after $thinned
+}
 
 # repair_design cannot rebuild a routed net from its wires (RSZ-0074), so it
 # buffers on Steiner trees of the placement. repair_timing takes the
