@@ -55,6 +55,8 @@ zone-route-14   pwb_zone  GDS, sign-off        +0.135    0          +0.030     0
 top-route-16    pwb_top   GDS, sign-off        +0.002    0          +0.040     0          0      die 4,823.04 x 2,184.84 um
 zone-route-15   pwb_zone  GDS, sign-off        +0.135    0          +0.030     0          0      29,751 cells, 58.6% of core
 top-route-17    pwb_top   GDS, sign-off        -0.253    -0.253     +0.066     0          0      die 4,823.04 x 2,184.84 um
+top-route-18    pwb_top   GDS, views           -0.32     -0.39      +0.05      0          0      die 4,823.04 x 2,184.84 um
+top-route-19    pwb_top   GDS, sign-off        -0.009    -0.009     +0.065     0          0      die 4,823.04 x 2,184.84 um
 ==============  ========  ===================  ========  =========  =========  =========  =====  ===========================
 
 Run ``zone-place-2 a`` is the flow of ``zone-place-1`` on the RTL of commit
@@ -139,7 +141,13 @@ with the repair of the lost MBIST request, ``mbist_start`` timed in every
 mode, five supply taps a rail and the top's closing repair stage;
 ``zone-route-15`` is the database of ``zone-route-14`` signed off again
 with the new mode SDCs, and ``top-route-17``'s worst setup is that of shift
-and capture (func and mbist read +0.013 ns).
+and capture (func and mbist read +0.013 ns). Runs ``top-route-18`` and
+``top-route-19`` are the closing run ``closing-12``, the top rebuilt from
+its clock tree on in ``closing-11``'s build folder, with the partition's
+stages unchanged: ``top-route-18`` at commit ``7d51865`` carries the
+figures of its repair stage's closing extraction with the flow SDC and
+was not signed off, and ``top-route-19`` at commit ``435d48a`` carries the
+sign-off command's figures (its worst setup is that of shift and capture).
 "n/r" marks a figure that the run did not report.
 
 2 Records
@@ -219,6 +227,10 @@ and capture (func and mbist read +0.013 ns).
   timed in every mode, five supply taps a rail, the top's closing repair
   stage and the test-mode reset bypass that stays open (runs
   ``zone-route-15`` and ``top-route-17``)
+* ``closing-12.rst``: the test-mode reset bypass timed in every repair of
+  the top, repeater chains thinned and long wires split on the paths that
+  the closing round finds missing, and the bypass still 9 ps over its bound
+  (runs ``top-route-18`` and ``top-route-19``)
 
 3 Pictures
 ----------
@@ -231,5 +243,5 @@ on run ``top-place-3``. ``pwb_zone_cts_overflow.png`` shows the overflow of
 ``zone-route-1`` after the tree, from the same script as the partition's
 other pictures. ``pwb_zone_route.png`` is the routed partition of run
 ``zone-route-6``, from ``make zone-route-image``, and ``pwb_top_route.png``
-the routed top of run ``top-route-17``, from the final report of the flow
+the routed top of run ``top-route-19``, from the final report of the flow
 (reduced to 1,200 pixels wide with ImageMagick).
