@@ -151,7 +151,7 @@ new figure, written before it started:
 
 Against ``top-route-17``: setup in func and mbist +0.131 ns at the slow
 corner (``u_errors.error_id[4]``; +0.013 ns before), in shift and capture
--0.009 ns (-0.253 ns), hold +0.126 ns slow and +0.065 ns fast (+0.122 and
+-0.009 ns (-0.253 ns), hold +0.125 ns slow and +0.065 ns fast (+0.122 and
 +0.066 ns), recovery +0.555 ns (+0.476 ns), clock slew 99.3 ps, static
 drop 0.580% on VDD and 0.517% on VSS, 259.3 mW, the same as before. The
 mutants' survivors are 1, 2, 4, 9 and 29, as before. The top's final

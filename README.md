@@ -57,7 +57,7 @@ simulations on those runs.
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +0.135 ns slow, hold +0.030 ns fast), with `mbist_start` timed as a top input | zone-route-15 |
 | Top setup, extracted | met | +0.131 ns in func and mbist at the slow corner (`u_errors.error_id[4]`); **-0.009 ns in shift and capture (open)**, on the test-mode reset bypass from `rst_core_n` to `u_zone3/rst_core_n` against its 3.0 ns bound | top-route-19 |
 | Top reset recovery | met | +0.555 ns at the slow corner | top-route-19 |
-| Top hold | met | +0.126 ns at the slow corner, +0.065 ns at the fast corner | top-route-19 |
+| Top hold | met | +0.125 ns at the slow corner, +0.065 ns at the fast corner | top-route-19 |
 | Slew, capacitance, fanout | Liberty and SDC limits | met at both levels; the top's repair stage, which counts the kit's limit of 8 on every driver, reads no net over it | zone-route-15, top-route-19 |
 | Clock slew at the typical corner | at most 150 ps | 68 ps (partition), 99 ps (top) | both runs |
 | Partition utilization at the floorplan | 53% +- 3% | 51.6% | CI floorplan check |
