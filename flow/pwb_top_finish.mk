@@ -189,6 +189,8 @@ top-route: top-grt
 
 # Repair on extracted parasitics of the routed database: electrical limits,
 # setup and hold, then the changed nets routed again with antenna repair.
+# Setup repair judges the nets that it changes on the top's own wire
+# estimate (flow/pwb_top_wire_rc.tcl, from scripts/fit_top_wire_rc.py).
 # Repair at global route does not see the extracted loads of long nets, and
 # a second round repairs what the first left on the nets that it changed.
 # Then hold is repaired with the fast corner alone, on the extraction of
@@ -197,8 +199,8 @@ FINISH_ECO_RUN = $(FINISH_ORFS_ECO) run RUN_SCRIPT=$(FINISH_HOOKS)/eco.tcl
 FINISH_ECO_EXTRACT = $(FINISH_ECO_RUN) TOP_ECO_STEP=extract
 
 top-eco: top-route
-	$(call finish_stage,eco,$(FINISH_STAMPS)/drt flow/pwb_top/eco.tcl flow/pwb_top/keep_out.tcl flow/pwb_top/cts_balance.tcl \
-	    flow/pwb_top/route_layers.tcl $(TOP_LAYER_RC_FILES), \
+	$(call finish_stage,eco,$(FINISH_STAMPS)/drt flow/pwb_top/eco.tcl flow/pwb_top_wire_rc.tcl flow/pwb_top/keep_out.tcl \
+	    flow/pwb_top/cts_balance.tcl flow/pwb_top/route_layers.tcl $(TOP_LAYER_RC_FILES), \
 	  $(FINISH_RESULTS)/5_4_eco.odb, \
 	  rm -f $(FINISH_RESULTS)/5_4_* $(FINISH_RESULTS)/6_* && \
 	  cp $(FINISH_RESULTS)/5_route.sdc $(FINISH_RESULTS)/5_4_eco.sdc && \

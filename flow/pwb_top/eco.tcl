@@ -261,6 +261,19 @@ if { $step eq "hold" } {
 }
 utl::report "ECO $step session: $::env(TOP_ECO_SDC) at corners $::env(CORNERS)"
 scale_layer_rc [file join [file dirname $::env(TOP_HOOKS_DIR)] layer_rc.tcl]
+# Setup repair judges the nets that it changes on the top's own estimate
+# (flow/pwb_top_wire_rc.tcl). The estimate of layer_rc.tcl is fitted to the
+# partition, where nets are short; the top's long nets run through the strip
+# with a layer change every 27 um on average, and those routed over 200 um
+# in run top-route-19 read 1.18 ohm and 0.194 fF a um, against 0.437 ohm and
+# 0.161 fF on that estimate. On it, the repair round of run top-route-18
+# read +0.114 ns on the test-mode reset bypass into u_zone3 after putting a
+# buf_16 ahead of 1.17 mm of wire, and the path read -0.32 ns once routed
+# and extracted. Hold repair keeps the lighter estimate, which reads less
+# delay in the wires that it adds, the safe side for hold.
+if { $step eq "repair" } {
+  scale_layer_rc [file join [file dirname $::env(TOP_HOOKS_DIR)] pwb_top_wire_rc.tcl]
+}
 source $::env(TOP_HOOKS_DIR)/route_layers.tcl
 set block [ord::get_db_block]
 
@@ -376,6 +389,111 @@ if { $step eq "hold" } {
   report_worst_slack -min
 }
 
+# Signal wire estimate (kohm and pF per um) of the session, and the fitted
+# resistance of each routing layer (kohm per um) and cut (kohm), from the
+# files that the session read
+proc layer_rc_values { files } {
+  set values [dict create]
+  foreach file $files {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    foreach line [split $text "\n"] {
+      if { [regexp {^set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $line -> r c] } {
+        dict set values signal [list $r $c]
+      } elseif { [regexp {^set_layer_rc\s+-(layer|via)\s+(\S+)\s+-resistance\s+(\S+)} $line -> kind name r] } {
+        dict set values $name $r
+      }
+    }
+  }
+  foreach key {signal Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4} {
+    if { ![dict exists $values $key] } {
+      error "no $key value in $files"
+    }
+  }
+  return $values
+}
+
+# Routed length (um) and resistance (kohm) of a net's wire, from the layer
+# and cut values
+proc routed_resistance { net values } {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set length 0.0
+  set resistance 0.0
+  set previous ""
+  set layer ""
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  while { 1 } {
+    set op [$decoder next]
+    if { $op == $odb::dbWireDecoder_END_DECODE } {
+      break
+    }
+    if { $op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT] } {
+      set layer [[$decoder getLayer] getName]
+      set previous ""
+    } elseif { $op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT] } {
+      set point [$decoder getPoint]
+      if { $previous ne "" } {
+        set stretch [expr {double(abs([lindex $point 0] - [lindex $previous 0]) \
+                                  + abs([lindex $point 1] - [lindex $previous 1])) / $dbu}]
+        set length [expr {$length + $stretch}]
+        if { ![dict exists $values $layer] } {
+          error "no resistance for $layer on net [$net getName]"
+        }
+        set resistance [expr {$resistance + $stretch * [dict get $values $layer]}]
+      }
+      set previous $point
+    } elseif { $op in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA] } {
+      set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      set cut [[[$via getBottomLayer] getUpperLayer] getName]
+      if { ![dict exists $values $cut] } {
+        error "no resistance for $cut on net [$net getName]"
+      }
+      set resistance [expr {$resistance + [dict get $values $cut]}]
+      set layer [[$decoder getLayer] getName]
+    }
+  }
+  return [list $length $resistance]
+}
+
+# Nets that this session laid and that the router laid far slower than the
+# estimate on which the session judged them: over twice the estimate's
+# resistance for their routed length, with the extra resistance worth more
+# than 20 ps against the estimate's wire capacitance at the slow corner. The
+# next extraction times them; they are listed here so that none goes
+# unseen, since the estimate cannot show them.
+proc report_slow_nets { names step } {
+  set files [list [file join [file dirname $::env(TOP_HOOKS_DIR)] layer_rc.tcl]]
+  if { $step eq "repair" } {
+    lappend files [file join [file dirname $::env(TOP_HOOKS_DIR)] pwb_top_wire_rc.tcl]
+  }
+  set values [layer_rc_values $files]
+  lassign [dict get $values signal] r_estimate c_estimate
+  set c_scale [dict get $::corner_capacitance_scale slow]
+  set block [ord::get_db_block]
+  set slow {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net eq "NULL" || [$net getWire] eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    lassign [routed_resistance $net $values] length resistance
+    set estimate [expr {$length * $r_estimate}]
+    set extra [expr {($resistance - $estimate) * $length * $c_estimate * $c_scale}]
+    if { $resistance > 2.0 * $estimate && $extra > 0.020 } {
+      lappend slow [list $name $length $resistance $estimate $extra]
+    }
+  }
+  utl::report "ECO slow nets: [llength $slow] of [llength $names] nets laid in this session read over twice\
+    their estimate's resistance, by more than 20 ps"
+  foreach item [lrange [lsort -real -decreasing -index 4 $slow] 0 19] {
+    lassign $item name length resistance estimate extra
+    utl::report [format "ECO slow net %s: %.0f um, %.3f kohm routed, %.3f kohm estimated, %.3f ns over" \
+                   $name $length $resistance $estimate $extra]
+  }
+}
+
 # Cells that repair left alone are locked, so that legalization moves only
 # the new and resized ones.
 set locked {}
@@ -401,7 +519,7 @@ global_connect
 
 # The router keeps every wire it finds, so the wires of each net whose pins
 # changed are removed and laid again from the new guides.
-set rerouted 0
+set relaid {}
 foreach net [$block getNets] {
   if { [$net isSpecial] } {
     continue
@@ -413,9 +531,9 @@ foreach net [$block getNets] {
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
-  incr rerouted
+  lappend relaid $name
 }
-utl::report "ECO: $rerouted nets with changed pins routed again"
+utl::report "ECO: [llength $relaid] nets with changed pins routed again"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
 # ----------------------------------------------------------------------------
@@ -556,6 +674,7 @@ for { set round 0 } { $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_an
   eco_detailed_route $route_args $eco_drc_report $::env(TOP_ECO_DRT_PASSES)
 }
 check_antennas -report_file $reports/5_4_eco_antennas.log
+report_slow_nets $relaid $step
 
 filler_placement $::env(FILL_CELLS)
 global_connect
