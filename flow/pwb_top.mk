@@ -10,7 +10,7 @@ TOP_CONFIG      = $(CURDIR)/flow/pwb_top/config.mk
 # reruns the flow from that stage only.
 TOP_FINISH_HOOKS = $(addprefix flow/pwb_top/,scan_stitch.tcl scan_chains.tcl cts_trunk.tcl \
                      cts_balance.tcl cts_repair.tcl cts_hold.tcl cts_capture.tcl cts_shift.tcl route_diodes.tcl \
-                     route_layers.tcl route_capture.tcl eco.tcl eco_thin.tcl final_check.tcl final_views.tcl)
+                     route_layers.tcl route_capture.tcl eco.tcl eco_thin.tcl final_check.tcl final_views.tcl keep_out.tcl)
 TOP_HOOKS       = $(filter-out $(TOP_FINISH_HOOKS),$(wildcard flow/pwb_top/*.tcl))
 TOP_SCAN_HOOK   = flow/pwb_zone/scan_replace.tcl
 TOP_RESULTS     = $(TOP_BUILD)/results/ihp-sg13g2/pwb_top/base

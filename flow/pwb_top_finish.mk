@@ -132,7 +132,7 @@ endef
 # the views change, unless FINISH_SOURCE names a frozen copy.
 top-scan: $(if $(filter $(TOP_BUILD),$(FINISH_SOURCE)),top-place)
 	$(call finish_stage,scan,$(FINISH_SOURCE_RESULTS)/3_6_place_repair_timing.odb constraints/pwb_top/flow.sdc \
-	    flow/pwb_top/scan_stitch.tcl flow/pwb_top/scan_chains.tcl $(addprefix $(FINISH_VIEWS)/,pwb_zone.lef pwb_zone_slow.lib pwb_zone_fast.lib), \
+	    flow/pwb_top/scan_stitch.tcl flow/pwb_top/scan_chains.tcl flow/pwb_top/keep_out.tcl $(addprefix $(FINISH_VIEWS)/,pwb_zone.lef pwb_zone_slow.lib pwb_zone_fast.lib), \
 	  $(FINISH_RESULTS)/3_place.odb, \
 	  mkdir -p $(FINISH_RESULTS) && \
 	  cp $(FINISH_SOURCE_RESULTS)/3_6_place_repair_timing.odb $(FINISH_RESULTS)/ && \
@@ -150,7 +150,7 @@ top-scan: $(if $(filter $(TOP_BUILD),$(FINISH_SOURCE)),top-place)
 FINISH_HOLD = $(FINISH_ORFS_CTS) TOP_CAPTURE_SDC=$(FINISH_CAPTURE_SDC) run
 
 top-cts: top-scan
-	$(call finish_stage,cts,$(FINISH_STAMPS)/scan flow/pwb_top/cts_trunk.tcl flow/pwb_top/cts_balance.tcl \
+	$(call finish_stage,cts,$(FINISH_STAMPS)/scan flow/pwb_top/keep_out.tcl flow/pwb_top/cts_trunk.tcl flow/pwb_top/cts_balance.tcl \
 	    flow/pwb_top/cts_repair.tcl flow/pwb_top/cts_hold.tcl flow/pwb_top/cts_capture.tcl flow/pwb_top/cts_shift.tcl \
 	    constraints/pwb_top/flow.sdc constraints/pwb_top/flow_test.sdc constraints/pwb_top/capture.sdc \
 	    constraints/pwb_top/shift.sdc, \
@@ -172,7 +172,7 @@ top-cts: top-scan
 # Global routing with the boundary diodes and antenna repair, and hold
 # repaired once more in capture, then detailed routing on 8 threads.
 top-grt: top-cts
-	$(call finish_stage,grt,$(FINISH_STAMPS)/cts flow/pwb_top/route_diodes.tcl flow/pwb_top/route_layers.tcl \
+	$(call finish_stage,grt,$(FINISH_STAMPS)/cts flow/pwb_top/keep_out.tcl flow/pwb_top/route_diodes.tcl flow/pwb_top/route_layers.tcl \
 	    flow/pwb_top/route_capture.tcl constraints/pwb_top/capture.sdc, \
 	  $(FINISH_RESULTS)/5_1_grt.odb, \
 	  rm -f $(FINISH_RESULTS)/5_* $(FINISH_RESULTS)/6_* && \

@@ -6,16 +6,41 @@
 # a buffer deep inside a partition lies beyond the legalizer's reach
 # (DPL-0036), so every cell whose origin falls in a blockage is first moved
 # to the nearest free edge: north into the strip, south into the margin, or
-# sideways where no other blockage follows.
+# sideways. A spot that falls in a further blockage, such as the pin-access
+# keep-out north of each partition, is carried on past it in the same
+# direction: in run top-route-20 a repair buffer at the north edge of
+# u_zone2, whose north spot lay in that keep-out, went to the south margin
+# instead, 1.6 mm away, and its path read -1.17 ns on the extraction.
 
-proc inside_blockage { boxes x y } {
+# The blockage that holds a cell origin, or ""
+proc holding_blockage { boxes x y } {
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
     if { $x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1 } {
-      return 1
+      return $box
     }
   }
-  return 0
+  return ""
+}
+
+proc inside_blockage { boxes x y } {
+  return [expr { [holding_blockage $boxes $x $y] ne "" }]
+}
+
+# The first spot out of box, in direction north, south, west or east, that
+# no blockage holds
+proc spot_beyond { boxes box direction x y width height } {
+  while { $box ne "" } {
+    lassign $box x0 y0 x1 y1
+    switch $direction {
+      north { set y $y1 }
+      south { set y [expr { $y0 - $height }] }
+      west  { set x [expr { $x0 - $width }] }
+      east  { set x $x1 }
+    }
+    set box [holding_blockage $boxes $x $y]
+  }
+  return [list $x $y]
 }
 
 proc move_out_of_blockages {} {
@@ -39,11 +64,10 @@ proc move_out_of_blockages {} {
         continue
       }
       set best ""
-      foreach spot [list [list $x $y1] [list $x [expr { $y0 - [$master getHeight] }]] \
-                      [list [expr { $x0 - [$master getWidth] }] $y] [list $x1 $y]] {
-        lassign $spot sx sy
+      foreach direction {north south west east} {
+        lassign [spot_beyond $boxes $box $direction $x $y [$master getWidth] [$master getHeight]] sx sy
         if { $sx < [$core xMin] || $sy < [$core yMin] || $sx > [$core xMax] - [$master getWidth] \
-               || $sy > [$core yMax] - [$master getHeight] || [inside_blockage $boxes $sx $sy] } {
+               || $sy > [$core yMax] - [$master getHeight] } {
           continue
         }
         set distance [expr { abs($sx - $x) + abs($sy - $y) }]
