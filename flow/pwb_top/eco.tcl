@@ -226,6 +226,69 @@ proc report_eco { label } {
   utl::report "ECO $label: antenna nets [check_antennas -report_file $reports/5_4_eco_${label}_antennas.log]"
 }
 
+# The hold sessions load the fast corner alone, and OpenROAD puts the same
+# delay cell in every hold repair (sg13g2_dlygate4sd3_1, the best delay for
+# its area), which takes 0.70 ns at the slow corner. Repair checks setup at
+# the loaded corner only, so in run top-route-21 the hold session put one
+# on fab_bid[4], ahead of the port buffer, to give u_tracker.b_id_q[5] the
+# last 0.04 ns of its hold margin, and the B line decode behind the same
+# buffer missed setup by 0.38 ns at the slow corner. The extraction
+# session, which loads both corners, therefore lists the drivers whose
+# setup slack is under that cell's slow delay with the hold margin on top,
+# and the hold session closes their nets to hold buffers: repair then
+# delays the paths nearer their endpoints, or leaves the margin short.
+set ::hold_guard_slack 0.75
+
+proc hold_guard_file { spef } {
+  return $::env(RESULTS_DIR)/[file rootname [file tail $spef]]_setup_drivers.txt
+}
+
+# Instance output pins and input ports with less setup slack than the guard
+proc write_hold_guard { file } {
+  set drivers [concat [get_pins -hierarchical -filter "direction == output" *] \
+                 [get_ports -filter "direction == input" *]]
+  set out [open $file w]
+  set count 0
+  foreach pin $drivers {
+    set slack [get_property $pin slack_max]
+    if { $slack ne "INF" && $slack < $::hold_guard_slack } {
+      puts $out [list [get_full_name $pin] $slack]
+      incr count
+    }
+  }
+  close $out
+  utl::report "Hold guard: $count of [llength $drivers] drivers under $::hold_guard_slack ns of setup slack"
+}
+
+# Closes the nets of the listed drivers to hold buffers, and returns the
+# nets that it closed
+proc close_guarded_nets { file } {
+  set block [ord::get_db_block]
+  set handle [open $file]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  set closed {}
+  foreach line $lines {
+    set name [lindex $line 0]
+    set bterm [$block findBTerm $name]
+    if { $bterm ne "NULL" } {
+      set net [$bterm getNet]
+    } else {
+      set pin [sta::find_pin $name]
+      if { $pin eq "NULL" || $pin eq "" } {
+        error "hold guard: no pin $name"
+      }
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    }
+    if { $net ne "NULL" && ![$net isDoNotTouch] } {
+      $net setDoNotTouch 1
+      lappend closed $net
+    }
+  }
+  utl::report "Hold guard: [llength $closed] nets closed to hold buffers"
+  return $closed
+}
+
 # ----------------------------------------------------------------------------
 # Before and after
 # ----------------------------------------------------------------------------
@@ -234,6 +297,7 @@ if { $step eq "extract" } {
   load_design $::env(TOP_ECO_DB) 5_4_eco.sdc
   extract $::env(RESULTS_DIR)/5_4_eco_${label}.spef
   report_eco $label
+  write_hold_guard [hold_guard_file 5_4_eco_${label}.spef]
   exit
 }
 
@@ -385,8 +449,18 @@ if { $step eq "hold" } {
   report_worst_slack -min
   report_tns -min
   report_checks -path_delay min -group_path_count 4 -format end
+  set closed [close_guarded_nets [hold_guard_file $::env(TOP_ECO_SPEF)]]
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  foreach net $closed {
+    $net setDoNotTouch 0
+  }
+  # A hold miss that the closed nets leave is repaired all the same.
+  if { [sta::time_sta_ui [sta::worst_slack_cmd min]] < 0 } {
+    utl::warn FLW 15 "hold misses left by the guard are repaired on the closed nets too"
+    repair_timing -hold -hold_margin 0 -verbose
+  }
   report_worst_slack -min
+  report_checks -path_delay min -group_path_count 4 -format end
 }
 
 # Signal wire estimate (kohm and pF per um) of the session, and the fitted
