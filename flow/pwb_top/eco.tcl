@@ -230,8 +230,8 @@ proc report_eco { label } {
 # delay cell in every hold repair (sg13g2_dlygate4sd3_1, the best delay for
 # its area), which takes 0.70 ns at the slow corner. Repair checks setup at
 # the loaded corner only, so in run top-route-21 the hold session put one
-# on fab_bid[4], ahead of the port buffer, to give u_tracker.b_id_q[5] the
-# last 0.04 ns of its hold margin, and the B line decode behind the same
+# on fab_bid[4], ahead of the port buffer, to give u_tracker.b_id_q[4] the
+# last 2 ps of its 0.05 ns hold margin, and the B line decode behind the same
 # buffer missed setup by 0.38 ns at the slow corner. The extraction
 # session, which loads both corners, therefore lists the drivers whose
 # setup slack is under that cell's slow delay with the hold margin on top,
