@@ -1042,9 +1042,9 @@ partitions        from 5 um below to 25 um    TopMetal1 straps of their net with
                                               its net at a pitch of 16 um.
 Ring              9 um, 5 um apart, 2 um off  Fills the core margin of 25.44 um (2 + 9 + 5 + 9 = 25 um). Each
                   the core                    side of a tap carries at most 34 mA at 1.25 times the workload's
-                                              power, 24% of the TopMetal2 limit (run top-route-19).
+                                              power, 24% of the TopMetal2 limit (run top-route-22).
 Taps              20 x 9 um on the ring,      See below. A north tap carries up to 73.5 mA at 1.25 times the
-                  five a rail                 workload's power (run top-route-19), which needs 7 um of
+                  five a rail                 workload's power (run top-route-22), which needs 7 um of
                                               TopMetal2 at 70% of the limit.
 ================  ==========================  ==================================================================
 

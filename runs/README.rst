@@ -57,6 +57,9 @@ zone-route-15   pwb_zone  GDS, sign-off        +0.135    0          +0.030     0
 top-route-17    pwb_top   GDS, sign-off        -0.253    -0.253     +0.066     0          0      die 4,823.04 x 2,184.84 um
 top-route-18    pwb_top   GDS, views           -0.32     -0.39      +0.05      0          0      die 4,823.04 x 2,184.84 um
 top-route-19    pwb_top   GDS, sign-off        -0.009    -0.009     +0.065     0          0      die 4,823.04 x 2,184.84 um
+top-route-20    pwb_top   repair round 1       -1.17     -5.78      +0.03      0          n/r    die 4,823.04 x 2,184.84 um
+top-route-21    pwb_top   GDS, views           -0.12     -1.04      +0.05      0          0      die 4,823.04 x 2,184.84 um
+top-route-22    pwb_top   GDS, sign-off        +0.156    0          -0.026     0          0      die 4,823.04 x 2,184.84 um
 ==============  ========  ===================  ========  =========  =========  =========  =====  ===========================
 
 Run ``zone-place-2 a`` is the flow of ``zone-place-1`` on the RTL of commit
@@ -148,7 +151,15 @@ stages unchanged: ``top-route-18`` at commit ``7d51865`` carries the
 figures of its repair stage's closing extraction with the flow SDC and
 was not signed off, and ``top-route-19`` at commit ``435d48a`` carries the
 sign-off command's figures (its worst setup is that of shift and capture).
-"n/r" marks a figure that the run did not report.
+Runs ``top-route-20`` to ``top-route-22`` are the closing run
+``closing-13``, the top rebuilt from its scan stage on in the same build
+folder, each started from a clean checkout: ``top-route-20`` at commit
+``a92244a`` carries its first repair round's extraction with the flow SDC
+and was stopped there, ``top-route-21`` at commit ``9acae2b`` the figures
+of its closing extraction with the flow SDC, and ``top-route-22`` at
+commit ``ee6c36e`` the sign-off command's figures (its worst setup is
+that of shift and capture, and its worst hold that of shift and capture
+at the slow corner). "n/r" marks a figure that the run did not report.
 
 2 Records
 ---------
@@ -231,6 +242,11 @@ sign-off command's figures (its worst setup is that of shift and capture).
   the top, repeater chains thinned and long wires split on the paths that
   the closing round finds missing, and the bypass still 9 ps over its bound
   (runs ``top-route-18`` and ``top-route-19``)
+* ``closing-13.rst``: the top's setup repair on its own wire estimate,
+  repair cells carried past the keep-out beside the partitions, hold
+  repair kept off the nets short of setup slack, setup met in every mode,
+  and a hold miss in shift and capture at the slow corner (runs
+  ``top-route-20`` to ``top-route-22``)
 
 3 Pictures
 ----------
@@ -243,5 +259,5 @@ on run ``top-place-3``. ``pwb_zone_cts_overflow.png`` shows the overflow of
 ``zone-route-1`` after the tree, from the same script as the partition's
 other pictures. ``pwb_zone_route.png`` is the routed partition of run
 ``zone-route-6``, from ``make zone-route-image``, and ``pwb_top_route.png``
-the routed top of run ``top-route-19``, from the final report of the flow
+the routed top of run ``top-route-22``, from the final report of the flow
 (reduced to 1,200 pixels wide with ImageMagick).

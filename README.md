@@ -8,28 +8,33 @@ earlier write of their port and ID has completed on the fabric. The design
 has two levels: the partition `pwb_zone`, hardened once and placed four times
 with five SRAM macros each, and the top `pwb_top`.
 
-![Routed top (run top-route-19 of the closing run closing-12), four partitions in a row under the strip](runs/pwb_top_route.png)
+![Routed top (run top-route-22 of the closing run closing-13), four partitions in a row under the strip](runs/pwb_top_route.png)
 
 **The design is not signed off.** The partition `pwb_zone` passes sign-off
-(SIGNOFF PASS). The top `pwb_top` reads SIGNOFF OPEN: its open rows in
-`signoff/pending` are the mutants check (25 of 30 caught against 26) and
-setup in shift and capture, where the test-mode reset bypass to
-`u_zone3/rst_core_n` takes 3.009 ns against its 3.0 ns bound (-0.009 ns),
-the best figure of three attempts.
+(SIGNOFF PASS). The top `pwb_top` read SIGNOFF FAIL in its last run: setup
+passes in every mode at every corner, with the test-mode reset bypass to
+`u_zone3/rst_core_n` at +0.156 ns against its 3.0 ns bound, but hold in
+shift and capture at the slow corner misses by 0.026 ns on eight paths
+from the `cfg_` ports into `u_regs`, and the mutants check stays open (25
+of 30 caught against 26). Both stand in `signoff/pending`; the hold rows
+were written after that run.
 
-The figures below come from the closing run `closing-12`
-(`runs/closing-12.rst`): the top run `top-route-19`, built at commit
-`435d48a` from its clock tree on, and the partition run `zone-route-15` of
-`closing-11` (`runs/closing-11.rst`, commit `000020f`), whose database
-stands unchanged, since every partition stage found its inputs unchanged,
-and which was not signed off again; each with the sign-off command's
-figures and the project's own checks and gate simulations. Against
-`closing-11`, commit `7d51865` times the test-mode reset bypass in every
-repair of the top from global routing on, and commit `435d48a` thins
-repeater chains and splits long wires on the paths that the top's closing
-repair round finds missing. The commits after
-`435d48a` change only documents, run records (`runs/`) and
-`signoff/pending`. Release 1.1 (commit `5ef8e48`, `doc/release.rst`) is the
+The figures below come from the closing run `closing-13`
+(`runs/closing-13.rst`): the top run `top-route-22`, built with
+`make handoff` from a clean checkout of commit `ee6c36e` from its scan
+stage on, and the partition run `zone-route-15` of `closing-11`
+(`runs/closing-11.rst`, commit `000020f`), whose database stands
+unchanged, since every partition stage found its inputs unchanged, and
+which was not signed off again; each with the sign-off command's figures
+and the project's own checks and gate simulations. Against `closing-12`,
+commit `a92244a` has the top's setup repair judge the nets that it changes
+on the top's own wire estimate, commit `9acae2b` carries cells moved off
+the partitions past the keep-out beside them, and commit `ee6c36e` keeps
+the fast-corner hold repair off nets that are short of setup slack. The
+commits after `ee6c36e` change only documents, run records (`runs/`),
+`signoff/pending` and one comment of `flow/pwb_top/eco.tcl` (commit
+`2f3006e`), which changes no command but makes the repair stage run again on
+the next build. Release 1.1 (commit `5ef8e48`, `doc/release.rst`) is the
 last release and predates these changes.
 
 The RTL was frozen at commit `a6b61d0` with the partition outline at
@@ -41,8 +46,8 @@ RTL changes each answer a failing run or a reported fault (commits
 ## Targets and results
 
 The table gives each target of the specification beside its measured value.
-Figures come from the closing run `closing-12`, recorded in
-`runs/closing-12.rst`: top run `top-route-19` at commit `435d48a` and
+Figures come from the closing run `closing-13`, recorded in
+`runs/closing-13.rst`: top run `top-route-22` at commit `ee6c36e` and
 partition run `zone-route-15` of `closing-11` at commit `000020f`, with the
 sign-off command's figures, and the project's own checks and gate
 simulations on those runs.
@@ -55,25 +60,25 @@ simulations on those runs.
 | Mutants caught, all modules | 26 of 30 | partition 27, top 25 (open) | sign-off mutants check |
 | Mutants caught, control logic | 14 of 20 | partition 18, top 18 | sign-off mutants check |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +0.135 ns slow, hold +0.030 ns fast), with `mbist_start` timed as a top input | zone-route-15 |
-| Top setup, extracted | met | +0.131 ns in func and mbist at the slow corner (`u_errors.error_id[4]`); **-0.009 ns in shift and capture (open)**, on the test-mode reset bypass from `rst_core_n` to `u_zone3/rst_core_n` against its 3.0 ns bound | top-route-19 |
-| Top reset recovery | met | +0.555 ns at the slow corner | top-route-19 |
-| Top hold | met | +0.125 ns at the slow corner, +0.065 ns at the fast corner | top-route-19 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met at both levels; the top's repair stage, which counts the kit's limit of 8 on every driver, reads no net over it | zone-route-15, top-route-19 |
-| Clock slew at the typical corner | at most 150 ps | 68 ps (partition), 99 ps (top) | both runs |
+| Top setup, extracted | met | +0.266 ns in func and mbist at the slow corner (`u_epochs.g_state[2].lookup_zero_q[3]`); +0.156 ns in shift and capture, on the test-mode reset bypass from `rst_core_n` to `u_zone3/rst_core_n` against its 3.0 ns bound | top-route-22 |
+| Top reset recovery | met | +0.634 ns at the slow corner | top-route-22 |
+| Top hold | met | **-0.026 ns in shift and capture at the slow corner (open)**, `cfg_awaddr[8]` to `u_regs.write_word[6]`, eight paths from the `cfg_` ports; +0.098 ns in func and mbist at the slow corner; +0.056 ns at the fast corner | top-route-22 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met at both levels; the top's repair stage, which counts the kit's limit of 8 on every driver, reads no net over it | zone-route-15, top-route-22 |
+| Clock slew at the typical corner | at most 150 ps | 68 ps (partition), 108 ps (top) | both runs |
 | Partition utilization at the floorplan | 53% +- 3% | 51.6% | CI floorplan check |
 | Channels between partitions | at most 40 um, empty | 39.84 um, no cells | own floorplan check |
 | Strip density with 20% growth | at most 40% | 39.5% at the frozen outline | own floorplan check |
-| Top outline | about 2:1 | 4,823.04 x 2,184.84 um (2.21:1) | top-route-19 |
+| Top outline | about 2:1 | 4,823.04 x 2,184.84 um (2.21:1) | top-route-22 |
 | Global-route overflow before detailed routing | 0 | 0 at both levels | both runs |
-| DRC, LVS, routing | clean | clean at both levels | zone-route-15, top-route-19 |
-| Antennas | clean | clean at both levels | zone-route-15, top-route-19 |
-| Supply taps | five a rail on TopMetal2, north and south edges | five a rail: four on the north edge, one on the south edge | top-route-19 |
+| DRC, LVS, routing | clean | clean at both levels | zone-route-15, top-route-22 |
+| Antennas | clean | clean at both levels | zone-route-15, top-route-22 |
+| Supply taps | five a rail on TopMetal2, north and south edges | five a rail: four on the north edge, one on the south edge | top-route-22 |
 | Static IR drop at the workload's power | partition 0.48%, top 1.12% | partition 0.096% VDD, 0.131% VSS; top 0.580% VDD, 0.517% VSS, fed at the five taps alone | both runs |
 | IR drop at 1.25 x peak power, summed over the levels | 2% per rail | 0.845% VDD, 0.810% VSS | own IR check |
-| Grid current density | under 70% of the LEF limits | top Metal1 rails 42.6%, partition Metal1 rails 21.7% at most | own current-density check |
-| Flat timing of both levels | met | setup +0.131 ns in func and mbist, +1.157 ns in shift and capture, at the slow corner; hold +0.030 ns in func and mbist and +0.025 ns in shift and capture, at the fast corner | own flat timing check |
-| Clock insertion delay | at most 5.1 ns | 4.804 ns at a `u_zone3` flop, every mode (2.252 ns at the fast corner) | own flat clock check |
-| Clock skew across the hierarchy | at most 0.7 ns | 0.656 ns at the slow corner, every mode; 0.521 ns (func and mbist) and 0.450 ns (shift and capture) at the fast corner | own flat clock check |
+| Grid current density | under 70% of the LEF limits | top Metal1 rails 42.1%, partition Metal1 rails 21.7% at most | own current-density check |
+| Flat timing of both levels | met | setup +0.124 ns in func and mbist, +1.272 ns in shift and capture, at the slow corner; hold +0.135 ns in func and mbist and +0.010 ns in shift and capture at the slow corner, +0.030 ns in every mode at the fast corner | own flat timing check |
+| Clock insertion delay | at most 5.1 ns | 4.609 ns at a `u_zone0` flop, every mode (2.104 ns at the fast corner) | own flat clock check |
+| Clock skew across the hierarchy | at most 0.7 ns | 0.609 ns at the slow corner, every mode; 0.340 ns (func and mbist) and 0.322 ns (shift and capture) at the fast corner | own flat clock check |
 | Scan, reset and MBIST on the final netlists | chains shift, no unknown control output, 20 macros pass, a stuck bit found at its macro | pass: the full design's 16 chains of 1,864 to 1,868 flops, the top's own 16 of 437 to 441 and the partition's 4 of 1,427 shift; no control output unknown through reset; the 20 macros pass; a stuck read bit is reported at `u_zone2/u_odd_high` alone | `make gatesim` |
 | Gate simulation from random starts | pass | pass at both levels | sign-off gatesim check |
 | Power at the peak workload | | partition 42.7 mW, top 259.3 mW | both runs |
@@ -110,26 +115,36 @@ Closed:
   hold, on the extraction of `top-route-17`);
 - the supply grid fed at five taps a rail, within the IR and current
   density limits at 1.25 times the peak workload's power (0.845% and
-  0.810% summed over the levels, top Metal1 rails at 42.6% of their limit);
+  0.810% summed over the levels, top Metal1 rails at 42.1% of their limit);
 - the top's repair after routing times the test-mode reset bypass in every
-  round from global routing on (`constraints/pwb_top/flow_test.sdc`), and
-  its closing round thins repeater chains and splits long wires on the
-  paths that still miss on the extraction (`flow/pwb_top/eco_thin.tcl`);
-- eight closing runs that reached the sign-off command (`closing-1` to
-  `closing-3`, `closing-6`, `closing-9` to `closing-12`); each up to
+  round from global routing on (`constraints/pwb_top/flow_test.sdc`); its
+  setup rounds judge the nets that they change on the top's own wire
+  estimate, fitted to a routed top by `scripts/fit_top_wire_rc.py`
+  (`flow/pwb_top_wire_rc.tcl`, 1.181 ohm and 0.194 fF a um against the
+  partition's 0.437 ohm and 0.161 fF), and every repair session lists the
+  nets that it laid and that read over twice their estimate's resistance;
+  cells moved off the partitions are carried past the keep-out beside
+  them; the fast-corner hold sessions keep hold cells off nets with under
+  0.75 ns of setup slack; the closing round thins repeater chains and
+  splits long wires on the paths that still miss on the extraction
+  (`flow/pwb_top/eco.tcl`, `keep_out.tcl`, `eco_thin.tcl`);
+- nine closing runs that reached the sign-off command (`closing-1` to
+  `closing-3`, `closing-6`, `closing-9` to `closing-13`); each up to
   `closing-11` rebuilt the partition exactly as signed off (SIGNOFF PASS;
-  with `--release` in `closing-6` and `closing-10`), and `closing-12` kept
-  that database and rebuilt the top from its clock tree;
-- at the top of `closing-12` (run `top-route-19`): setup in func and mbist
-  at every corner (+0.131 ns at the slow corner) and in shift and capture
-  at the typical and fast corners, hold, recovery and removal, slew,
-  capacitance, fanout, clock slew and port skew, antennas, DRC, LVS,
+  with `--release` in `closing-6` and `closing-10`), `closing-12` kept
+  that database and rebuilt the top from its clock tree, and `closing-13`
+  from its scan stage;
+- at the top of `closing-13` (run `top-route-22`): setup in every mode at
+  every corner (+0.266 ns in func and mbist and +0.156 ns in shift and
+  capture at the slow corner), hold in func and mbist at every corner and
+  in every mode at the typical and fast corners, recovery and removal,
+  slew, capacitance, fanout, clock slew and port skew, antennas, DRC, LVS,
   routing, IR, power, the levels check, coverage and the gate simulations
-  from random starts all pass; the top's repair ends with two flow-SDC
-  endpoints over, the reset path into `u_zone3` and a scan path that no
-  functional mode times (section 3 of `runs/closing-12.rst`);
-- in the project's own checks on `top-route-19`: flat clock insertion and
-  skew in every mode at both corners (4.804 ns and 0.656 ns at the slow
+  from random starts all pass, and the repair stage's closing extraction
+  with the flow SDC reads no setup or hold miss (section 5 of
+  `runs/closing-13.rst`);
+- in the project's own checks on `top-route-22`: flat clock insertion and
+  skew in every mode at both corners (4.609 ns and 0.609 ns at the slow
   corner), flat setup and hold in every mode at both corners, which time
   the test-mode reset path through each partition pin against the levels'
   shared 8.0 ns, IR summed over the levels, grid current density and the
@@ -143,33 +158,39 @@ Closed:
   generated from a run (`make results-tables`); release 1.1 (commit
   `5ef8e48`, after release 1.0 at commit `32d85e2`) with its notes
   (`doc/release.rst`), and the integration notes' figures from
-  `closing-12` (`doc/integration.rst`).
+  `closing-13` (`doc/integration.rst`).
 
 Open:
 
-- top setup in shift and capture: the test-mode reset bypass from the
-  `rst_core_n` pin at the southwest corner to `u_zone3/rst_core_n`, about
-  5.2 mm, takes 3.009 ns against the top's 3.0 ns share (-0.009 ns), the
-  best figure of three attempts (`runs/closing-12.rst`): a repair session
-  in the shift SDC on the routed database changed nothing (`closing-11`,
-  -0.253 ns); timed in every repair round, the path got a rebuffer ahead
-  of `u_zone3` whose 1.17 mm the router laid in 116 vias, six times the
-  estimated resistance, which no later round could see (`top-route-18`,
-  -0.32 ns); thinning the repeater chain gained 0.31 ns and splitting the
-  long wire nothing, both halves again laid through vias (`top-route-19`).
+- top hold in shift and capture at the slow corner: -0.026 ns from
+  `cfg_awaddr[8]` to `u_regs.write_word[6]`, eight paths from the `cfg_`
+  ports into `u_regs` (`top-route-22`). In those modes the test clock mux
+  clocks `u_regs` from the divider tap, and the flow repairs capture-mode
+  hold only after the tree and after global routing. A capture-mode hold
+  session after the closing round, run once outside the flow on a copy of
+  the closing database, read +0.07 ns on the flow's extraction; it is not
+  in the flow and was not signed off (section 6 of `runs/closing-13.rst`).
   Two rows of `signoff/pending`;
-- the cause behind it, left open: wires that the repair rounds lay again
-  in the band north of the partitions come out with many layer changes
-  and read far slower than the estimate that the rounds judge them on;
-- mutants: 25 of 30 at the top against 26 (`top-route-19`, with the same
+- mutants: 25 of 30 at the top against 26 (`top-route-22`, with the same
   five survivors as in every run since `closing-3`); the survivors showed
   no difference at any port. This row of `signoff/pending` has stood
   through three attempts at better tests;
-- with these three rows the top reads SIGNOFF OPEN, and a release run
-  would fail on them;
-- the margins that are thin: flat hold +0.025 ns in shift and capture and
-  +0.030 ns in func and mbist, and the flat skew at 0.656 ns against
-  0.7 ns after the closing round padded the clock taps again;
+- with these three rows the top would read SIGNOFF OPEN; its sign-off of
+  `top-route-22` read SIGNOFF FAIL, since the hold rows were written after
+  it, and a release run would fail on them;
+- the repair sessions still list nets that the router laid at over twice
+  their estimate's resistance (4 of the 138 that the closing round laid,
+  the worst 930 um at 2.41 kohm against 1.10 kohm); the next extraction
+  times them, but no session lays them again, and the estimate is fitted
+  once, to the layout of `top-route-19`;
+- the margins that are thin: flat hold +0.010 ns in shift and capture at
+  the slow corner, on the `u_regs` path that misses at the top, and
+  +0.030 ns at the fast corner, and the flat skew at 0.609 ns against
+  0.7 ns;
+- eight buf_8 repeaters that the top's placement stage puts in the south
+  margin serve nets whose other pins all lie north of the partitions (four
+  remain in the final layout of `top-route-22`); they were left as they
+  are;
 - the partition's own placement stage still repairs hold on ideal clocks
   (325 hold buffers), as the top's did before commit `3797c36`; the
   partition is signed off and was left as it is.
