@@ -222,7 +222,8 @@ top-eco: top-route
 # repeater chains on the paths that still miss on the extraction
 # (TOP_ECO_THIN, eco_thin.tcl): in run top-route-18 a third round without it left
 # the test-mode reset path into u_zone3 at -0.32 ns, where the rounds'
-# estimates read it met.
+# estimates read it met. After the fast-corner hold session, hold is
+# repaired once more with the capture SDC at the slow corner (eco.tcl).
 top-eco-close: top-eco
 	$(call finish_stage,eco_close,$(FINISH_STAMPS)/eco flow/pwb_top/eco_thin.tcl, \
 	  $(FINISH_RESULTS)/5_5_eco_close.odb, \
@@ -231,7 +232,10 @@ top-eco-close: top-eco
 	    TOP_ECO_SPEF=5_4_eco_after.spef TOP_ECO_OUT=5_5_eco_3.odb RUN_LOG_NAME_STEM=5_5_eco_repair_3 && \
 	  $(FINISH_ECO_EXTRACT) TOP_ECO_DB=5_5_eco_3.odb TOP_ECO_LABEL=round_3 RUN_LOG_NAME_STEM=5_5_eco_round_3 && \
 	  $(FINISH_ECO_RUN) TOP_ECO_STEP=hold TOP_ECO_SDC=5_4_eco.sdc CORNERS=fast TOP_ECO_DB=5_5_eco_3.odb \
-	    TOP_ECO_SPEF=5_4_eco_round_3.spef TOP_ECO_OUT=5_5_eco_close.odb RUN_LOG_NAME_STEM=5_5_eco_hold && \
+	    TOP_ECO_SPEF=5_4_eco_round_3.spef TOP_ECO_OUT=5_5_eco_4.odb RUN_LOG_NAME_STEM=5_5_eco_hold && \
+	  $(FINISH_ECO_EXTRACT) TOP_ECO_DB=5_5_eco_4.odb TOP_ECO_LABEL=held RUN_LOG_NAME_STEM=5_5_eco_held && \
+	  $(FINISH_ECO_RUN) TOP_ECO_STEP=capture TOP_ECO_SDC=5_capture.sdc CORNERS=slow TOP_ECO_DB=5_5_eco_4.odb \
+	    TOP_ECO_SPEF=5_4_eco_held.spef TOP_ECO_OUT=5_5_eco_close.odb RUN_LOG_NAME_STEM=5_5_eco_capture && \
 	  $(FINISH_ECO_EXTRACT) TOP_ECO_DB=5_5_eco_close.odb TOP_ECO_LABEL=closed RUN_LOG_NAME_STEM=5_5_eco_closed)
 
 # The final report with extraction, and the GDS merged with the partition's

@@ -1,14 +1,23 @@
 # ============================================================================
 # eco.tcl : repair of the routed top on extracted parasitics
 # ============================================================================
-# TOP_ECO_STEP names the session on TOP_ECO_DB: extract, repair or hold.
+# TOP_ECO_STEP names the session on TOP_ECO_DB: extract, repair, hold or
+# capture.
 # Extraction drops the router's patches from the database, so the
 # session that writes the repaired database reads the extraction of the one
 # before it. Repair runs twice, because each net that it changes is judged
 # on its placement estimate until it is routed and extracted again. Repair
 # loads both corners and the route stage's SDC, which carries flow_test.sdc
 # and so times the test-mode reset bypass too. The hold session then loads
-# the fast corner alone, so that clk_cfg's latency is that corner's.
+# the fast corner alone, so that clk_cfg's latency is that corner's. The
+# capture session repairs hold once more with the capture SDC at the slow
+# corner, since in shift and capture the test clock mux clocks u_regs from
+# the divider tap, which the repair sessions pad, and the flow SDC does not
+# time that: in run top-route-22 eight paths from the cfg_ ports into u_regs
+# read -0.026 ns at sign-off, where the last capture-mode repair had been
+# that of global routing. Run once on a copy of that run's closing
+# database, the session put in 20 hold cells and the shift and capture
+# SDCs read +0.07 ns on the flow's extraction.
 
 source $::env(TOP_HOOKS_DIR)/keep_out.tcl
 source $::env(TOP_HOOKS_DIR)/cts_balance.tcl
@@ -304,8 +313,13 @@ if { $step eq "extract" } {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-if { $step ni {repair hold} } {
-  error "TOP_ECO_STEP $step is none of extract, repair and hold"
+if { $step ni {repair hold capture} } {
+  error "TOP_ECO_STEP $step is none of extract, repair, hold and capture"
+}
+# The capture SDC computes its port budgets from the tree's arrivals, as in
+# route_capture.tcl.
+if { $step eq "capture" } {
+  set ::clock_tree_built 1
 }
 load_design $::env(TOP_ECO_DB) $::env(TOP_ECO_SDC)
 read_extraction $::env(RESULTS_DIR)/$::env(TOP_ECO_SPEF)
@@ -445,7 +459,7 @@ if { $step eq "repair" } {
 # clk_cfg to clk_core crossings are first seen here. On closing-3's
 # repaired top this session read -3.6 ps on u_regs.error_clear_seen[1],
 # as the sign-off did (run top-route-10).
-if { $step eq "hold" } {
+if { $step in {hold capture} } {
   report_worst_slack -min
   report_tns -min
   report_checks -path_delay min -group_path_count 4 -format end
