@@ -408,7 +408,9 @@ integration, each with its run.
 * Hold in shift and capture misses by 0.026 ns at the slow corner on eight
   paths from the ``cfg_`` AXI4-Lite inputs into ``u_regs``, which the test
   clock mux clocks from ``clk_core`` in those modes (run ``top-route-22``).
-  In func and mbist these paths are timed to ``clk_cfg`` and met.
+  In func and mbist these paths are timed to ``clk_cfg`` and met. The
+  tester's AXI4-Lite inputs must therefore hold 0.026 ns longer than the
+  budget in those modes until a later run repairs them.
 * The top's mutants check catches 25 of 30 mutants against 26. The five
   survivors showed no difference at any port in the probes that
   ``signoff/pending`` records, so the miss is one of the bench's reach,

@@ -218,8 +218,10 @@ with the capture SDC at the slow corner, with the guard of commit
 ``ee6c36e``, put in 20 hold cells; on the flow's extraction of the result
 the shift and capture SDCs read hold +0.07 ns at the slow corner
 (-0.03 ns before, against the sign-off's -0.026 ns) and the flow SDC setup
-+0.11 ns, as before. That session is not part of the flow and its
-database was not signed off; the miss stands in ``signoff/pending``.
++0.11 ns, as before. Commit ``0f5bc31`` adds that session to the flow's
+closing stage, after an extraction of the fast-corner hold session's
+database; it has not yet run in the flow, and no database with it was
+signed off. The miss stands in ``signoff/pending``.
 
 The own checks (``make own-checks``) and the gate simulations (``make
 gatesim``) on this sign-off run all passed. Flat, the ``u_regs`` path that
@@ -262,7 +264,8 @@ flat insertion and skew fell to 4.609 and 0.609 ns.
 Open: hold in shift and capture at the slow corner, -0.026 ns on eight
 paths from the ``cfg_`` ports into ``u_regs`` (section 6), with a
 capture-mode hold session after the closing round tried once outside the
-flow; the mutants check at 25 of 30; both in ``signoff/pending``. The
+flow and added to it by commit ``0f5bc31``, not yet run there; the mutants
+check at 25 of 30; both in ``signoff/pending``. The
 slow-net lists still name nets that the router laid at over twice their
 estimate's resistance, which the next extraction times but no session
 lays again, and the estimate is fitted once, to ``top-route-19``. No

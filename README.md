@@ -33,8 +33,9 @@ the partitions past the keep-out beside them, and commit `ee6c36e` keeps
 the fast-corner hold repair off nets that are short of setup slack. The
 commits after `ee6c36e` change only documents, run records (`runs/`),
 `signoff/pending` and one comment of `flow/pwb_top/eco.tcl` (commit
-`2f3006e`), which changes no command but makes the repair stage run again on
-the next build. Release 1.1 (commit `5ef8e48`, `doc/release.rst`) is the
+`2f3006e`), except commit `0f5bc31`, which adds a capture-mode hold session
+at the slow corner to the top's closing stage; that session has run only
+once, outside the flow, and the figures below do not include it. Release 1.1 (commit `5ef8e48`, `doc/release.rst`) is the
 last release and predates these changes.
 
 The RTL was frozen at commit `a6b61d0` with the partition outline at
@@ -168,9 +169,10 @@ Open:
   clocks `u_regs` from the divider tap, and the flow repairs capture-mode
   hold only after the tree and after global routing. A capture-mode hold
   session after the closing round, run once outside the flow on a copy of
-  the closing database, read +0.07 ns on the flow's extraction; it is not
-  in the flow and was not signed off (section 6 of `runs/closing-13.rst`).
-  Two rows of `signoff/pending`;
+  the closing database, read +0.07 ns on the flow's extraction; commit
+  `0f5bc31` adds it to the flow's closing stage, where it has not yet run,
+  and no database with it was signed off (section 6 of
+  `runs/closing-13.rst`). Two rows of `signoff/pending`;
 - mutants: 25 of 30 at the top against 26 (`top-route-22`, with the same
   five survivors as in every run since `closing-3`); the survivors showed
   no difference at any port. This row of `signoff/pending` has stood
