@@ -94,7 +94,7 @@ ZONE_CTS_INPUTS   := flow/pwb_zone/config.mk flow/layer_rc.tcl flow/pwb_zone/cts
                      flow/pwb_zone/column.tcl flow/pwb_zone/clock_taps.tcl flow/pwb_zone/mouth_buffers.tcl \
                      constraints/pwb_zone/flow.sdc
 ZONE_GRT_INPUTS   := flow/pwb_zone/config.mk flow/layer_rc.tcl flow/pwb_zone/fastroute.tcl \
-                     flow/pwb_zone/route_layers.tcl flow/pwb_zone/antennas.tcl
+                     flow/pwb_zone/route_layers.tcl flow/pwb_zone/route_diodes.tcl flow/pwb_zone/antennas.tcl
 ZONE_ROUTE_INPUTS := flow/pwb_zone/config.mk
 ZONE_ECO_INPUTS   := flow/pwb_zone/config.mk flow/layer_rc.tcl flow/eco_common.tcl flow/pwb_zone/eco.tcl
 ZONE_FINAL_INPUTS := flow/pwb_zone/config.mk

@@ -45,6 +45,7 @@ step floorplan-targets make check-floorplan
 step floorplan-bad-inputs make check-floorplan-cases
 step flow-stop-bad-inputs make zone-check-cases
 step handoff-bad-inputs make handoff-manifest-cases
+step antenna-bad-inputs make own-antenna-cases
 
 # Constraints and taps of each level. The top's netlist is synthesized on
 # the abstract of the placed partition, since CI does not route it.

@@ -42,9 +42,9 @@ OWN_LIBS_fast_1p32V_m40C ?= $(OWN_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.l
   $(foreach size,256x32 256x16,$(OWN_SRAM_LIBS)/RM_IHPSG13_2P_$(size)_c2_bm_bist_fast_1p32V_m55C.lib)
 
 .PHONY: own-checks own-flat-clocks own-flat-timing own-ir-total own-current-density own-top-floorplan \
-        own-checks-placed own-check-cases
+        own-checks-placed own-check-cases own-antennas own-antenna-cases
 
-own-checks: own-top-floorplan own-flat-clocks own-flat-timing own-ir-total own-current-density
+own-checks: own-top-floorplan own-flat-clocks own-flat-timing own-ir-total own-current-density own-antennas
 
 # ----------------------------------------------------------------------------
 # Flat timing and clocks
@@ -105,6 +105,35 @@ own-current-density:
 	done; exit $$status
 
 # ----------------------------------------------------------------------------
+# Layout antennas
+# ----------------------------------------------------------------------------
+# The kit's deck on each level's GDS, with a diode counted only from the
+# layer that joins it. The top's GDS holds the partitions and SRAMs, whose
+# metal and gates check_antennas does not see.
+OWN_ZONE_GDS ?= $(BUILD)/flow-zone/results/ihp-sg13g2/pwb_zone/base/6_final.gds
+OWN_TOP_GDS  ?= $(BUILD)/top-finish/flow-top/results/ihp-sg13g2/pwb_top/base/6_final.gds
+
+own-antennas:
+	@status=0; \
+	$(PYTHON_EXE) scripts/antenna_strict.py $(OWN_WORK)/antenna_zone $(OWN_ZONE_GDS) pwb_zone $(THREADS) || status=1; \
+	$(PYTHON_EXE) scripts/antenna_strict.py $(OWN_WORK)/antenna_top $(OWN_TOP_GDS) pwb_top $(THREADS) || status=1; \
+	exit $$status
+
+OWN_ANTENNA_CASES = $(OWN_CASE_WORK)/antenna
+
+own-antenna-cases:
+	@mkdir -p $(OWN_ANTENNA_CASES)
+	@$(PYTHON_EXE) $(OWN_CASES)/antenna_strict/make_cases.py $(OWN_ANTENNA_CASES)
+	$(call own_accepts,$(PYTHON_EXE) scripts/antenna_strict.py $(OWN_ANTENNA_CASES)/diode \
+	  $(OWN_ANTENNA_CASES)/diode.gds antenna_case 2,antenna_strict on diode.gds,$(OWN_ANTENNA_CASES)/diode.log)
+	$(call own_rejects,$(PYTHON_EXE) scripts/antenna_strict.py $(OWN_ANTENNA_CASES)/bare \
+	  $(OWN_ANTENNA_CASES)/bare.gds antenna_case 2,antenna_strict on bare.gds,$(OWN_ANTENNA_CASES)/bare.log,^FAIL 1 gates .* Ant.b_Metal3 302)
+	$(call own_rejects,$(PYTHON_EXE) scripts/antenna_strict.py $(OWN_ANTENNA_CASES)/late_diode \
+	  $(OWN_ANTENNA_CASES)/late_diode.gds antenna_case 2,antenna_strict on late_diode.gds,$(OWN_ANTENNA_CASES)/late_diode.log,^FAIL 1 gates .* Ant.b_Metal3 302)
+	$(call own_rejects,$(PYTHON_EXE) scripts/antenna_strict.py $(OWN_ANTENNA_CASES)/missing \
+	  $(OWN_ANTENNA_CASES)/missing.gds antenna_case 2,antenna_strict without a layout,$(OWN_ANTENNA_CASES)/missing.log,^FAIL layout .* not found)
+
+# ----------------------------------------------------------------------------
 # Top floorplan
 # ----------------------------------------------------------------------------
 own-top-floorplan:
@@ -157,7 +186,7 @@ define own_accepts
 	@echo "PASS $(2) accepted"
 endef
 
-own-check-cases:
+own-check-cases: own-antenna-cases
 	@mkdir -p $(OWN_CASE_WORK)
 	$(call own_accepts,$(OWN_FIXTURE) FLAT_TOP_SPEF=$(OWN_CASES)/flat_design/pwb_top.spef \
 	  FLAT_ZONE_SPEF=$(OWN_CASES)/flat_design/pwb_zone.spef FLAT_RESULT=$(OWN_CASE_WORK)/clocks_good.tsv \

@@ -104,7 +104,7 @@ export SKIP_BUFFER_REMOVAL    = 1
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-export PRE_GLOBAL_ROUTE_TCL  = $(ZONE_FLOW)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(ZONE_FLOW)/route_diodes.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ZONE_FLOW)/antennas.tcl
 
 # Filler only, placed after detailed routing. Placed before it, the filler
