@@ -8,24 +8,24 @@
 # A diode counts only from the metal that joins it, so each one stands next
 # to the pin that it guards.
 
-set block   [ord::get_db_block]
-set dbu     [$block getDbUnitsPerMicron]
-set core    [$block getCoreArea]
-set diode   [[ord::get_db] findMaster sg13g2_antennanp]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
 if {$diode eq "NULL"} { error "route_diodes: no sg13g2_antennanp" }
-set diode_width  [$diode getWidth]
-set diode_height [$diode getHeight]
 
 # SRAM pins face a keep-out strip of 10 um (macros.tcl)
 set sram_offset [expr {round(10.5 * $dbu)}]
 
-set serial 0
+# The hook runs inside a proc of the stage, so the serial is global.
+set ::diode_serial 0
 proc place_diode {net x y} {
-  global block diode core diode_width diode_height serial
-  while {[$block findInst "diode_in_$serial"] ne "NULL"} { incr serial }
-  set x [expr {max([$core xMin], min([$core xMax] - $diode_width, int($x)))}]
-  set y [expr {max([$core yMin], min([$core yMax] - $diode_height, int($y)))}]
-  set inst [odb::dbInst_create $block $diode "diode_in_$serial"]
+  set block  [ord::get_db_block]
+  set core   [$block getCoreArea]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  while {[$block findInst "diode_in_$::diode_serial"] ne "NULL"} { incr ::diode_serial }
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], int($x)))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], int($y)))}]
+  set inst [odb::dbInst_create $block $master "diode_in_$::diode_serial"]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $net
@@ -64,7 +64,7 @@ foreach macro [$block getInsts] {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     if {([$box yMin] + [$box yMax]) / 2 < $middle} {
-      set y [expr {[$macro_box yMin] - $sram_offset - $diode_height}]
+      set y [expr {[$macro_box yMin] - $sram_offset - [$diode getHeight]}]
     } else {
       set y [expr {[$macro_box yMax] + $sram_offset}]
     }
