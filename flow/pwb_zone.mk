@@ -96,7 +96,7 @@ ZONE_CTS_INPUTS   := flow/pwb_zone/config.mk flow/layer_rc.tcl flow/pwb_zone/cts
 ZONE_GRT_INPUTS   := flow/pwb_zone/config.mk flow/layer_rc.tcl flow/pwb_zone/fastroute.tcl \
                      flow/pwb_zone/route_layers.tcl flow/pwb_zone/route_diodes.tcl flow/pwb_zone/antennas.tcl
 ZONE_ROUTE_INPUTS := flow/pwb_zone/config.mk
-ZONE_ECO_INPUTS   := flow/pwb_zone/config.mk flow/layer_rc.tcl flow/eco_common.tcl flow/pwb_zone/eco.tcl
+ZONE_ECO_INPUTS   := flow/pwb_zone/config.mk flow/layer_rc.tcl flow/eco_common.tcl flow/pwb_zone/eco.tcl flow/pwb_zone/route_layers.tcl
 ZONE_FINAL_INPUTS := flow/pwb_zone/config.mk
 ZONE_VIEW_INPUTS  := flow/pwb_zone/config.mk constraints/pwb_zone/flow.sdc constraints/pwb_zone/views.sdc
 ZONE_VIEWS_DIR    := $(ZONE_WORK)/views

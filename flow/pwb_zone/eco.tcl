@@ -154,7 +154,7 @@ set_propagated_clock [all_clocks]
 read_corner_spefs $spef_before
 scale_layer_rc $::env(LAYER_PARASITICS_FILE)
 source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
+source [file join [file dirname [info script]] route_layers.tcl]
 
 # Each net's pins and their places, to find the nets that repair touched
 set block [ord::get_db_block]
