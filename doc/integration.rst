@@ -359,6 +359,14 @@ specification, and the project's flat timing checks the two levels together.
 Any change to the partition is hardened again and the top is run again on the
 new views.
 
+Every input of the partition has an antenna diode beside its pin and beside
+each gate that it drives, and every SRAM input one beside its pin, so the
+top's metal on a partition input cannot break the antenna ratio at a gate
+inside. The top adds a diode outside the partition beside each partition
+input. The top's own input pins have no diode of their own, so the chip's
+antenna check must include the metal that it routes to them with the
+top's GDS.
+
 10 Hand-off views
 =================
 

@@ -899,6 +899,14 @@ Partition   north, 225 to 427 um, west of the column  drn_* (179)
 Signals use Metal1 to Metal5 at both levels. The partition grid uses Metal5 and
 TopMetal1, and the top grid uses TopMetal1 and TopMetal2.
 
+Each input of a hard block has an antenna diode beside its pin, because the
+metal of the level above and the wire inside an SRAM are seen by neither
+level's antenna repair. In the partition, a diode is placed beside each input
+pin, beside each gate that an input drives and beside each SRAM input. In the
+top, a diode is placed outside the partition beside each partition input and
+beside each gate that a partition output drives. A diode counts only from the
+layer that joins it to the gate's metal, so each one stands next to its pin.
+
 7 Clock plan
 ============
 
@@ -1165,7 +1173,8 @@ Fabric throughput             fabric_beat_pct = 100                             
 B-to-release                  held read released at edge k + 2 of section 4.3   testbench, barrier run
 Slew, capacitance, fanout     Liberty and SDC limits                            sign-off electrical
 DRC and LVS                   clean, with no waiver                             sign-off DRC and LVS
-Antennas                      no violation                                      sign-off antenna
+Antennas                      no violation, also on each level's GDS with a     sign-off antenna and
+                              diode counted from the layer that joins it        project script
 Scan                          all 16 chains shift on the final netlist          project script
 MBIST                         passes on the final netlist                       project script
 Reset                         no control output unknown after reset, four-      project script
