@@ -52,7 +52,8 @@ one.
        pieces of an AR share its epoch and read ID. The release condition was
        later replaced (R14).
      - ``barrier`` (reversed fabric B order, a line-crossing read after a
-       write, W R W R of one ID), message model
+       write, W R W R of one ID, and R W R of one ID with the AW one edge
+       after the first AR), message model
      - covered
    * - R3
      - The order channel had no flow control although the top could stall it.

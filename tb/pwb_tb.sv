@@ -1539,6 +1539,15 @@ module pwb_tb;
     lines_drained_at_once();
     epochs_under_held_reads();
 
+    // a write between two reads of its ID, at several spacings
+    read_write_read(0, 0, 1, 1, 0);
+    read_write_read(1, 1, 1, 0, 0);
+    read_write_read(2, 2, 1, 1, 1);
+    read_write_read(3, 3, 1, 0, 1);
+    read_write_read(0, 4, 2, 1, 0);
+    read_write_read(1, 5, 3, 0, 1);
+    settle("read, write, read");
+
     // B of the first write swept over the stream's eight-cycle pattern
     fabric_b_delay_min = STREAM_B_DELAY;
     fabric_b_delay_max = STREAM_B_DELAY + 8;
@@ -1820,6 +1829,83 @@ module pwb_tb;
     end
     settle("epochs under held reads");
   endtask
+
+  // A read, a write and a second read of one ID. The AW is taken gap edges
+  // after the first AR and the second AR behind edges after the AW, so a
+  // gap of 1 puts the three on the order channel in consecutive cycles. The
+  // second read must wait for the B of every line of the write and return
+  // its bytes, while the first read waits for none of them.
+  task automatic read_write_read(int port, int round, int gap, int behind, bit crossing);
+    logic [31:0] line;
+    logic [31:0] next_line;
+    zone_burst   first_read;
+    zone_burst   write;
+    zone_burst   second_read;
+    longint      since;
+    longint      released;
+    string       what;
+    what      = $sformatf("read, write, read of zone %0d, round %0d", port, round);
+    line      = port_base(port) + 32'h5_8000 + 32'(32'h100 * round);
+    next_line = line + 32'h40;
+    fabric_b_release[line]      = -1;
+    fabric_b_release[next_line] = -1;
+
+    first_read  = make_read(port, 6, line, 8, 3, BURST_INCR);
+    write       = crossing ? make_write(port, 6, line + 32'h30, 4, 3, BURST_INCR) :
+                             make_write(port, 6, line + 32'h8, 2, 3, BURST_INCR);
+    second_read = make_read(port, 6, crossing ? line + 32'h20 : line, 8, 3, BURST_INCR);
+    write.address_delay       = gap;
+    second_read.address_delay = gap + behind - 1;
+    since = cycle;
+    post(first_read);
+    post(write);
+    post(second_read);
+    issue_wait(second_read, 100);
+    if (write.aw_edge != first_read.ar_edge + gap ||
+        second_read.ar_edge != write.aw_edge + behind)
+      fail($sformatf("bench: %s: AR at %0d, AW at %0d, AR at %0d, not %0d and %0d edges apart", what,
+                     first_read.ar_edge, write.aw_edge, second_read.ar_edge, gap, behind));
+
+    // first read out, second held on the write's lines
+    wait_done(first_read, 200, what);
+    wait_line(line, 200, what);
+    if (crossing)
+      wait_line(next_line, 200, what);
+    step(30);
+    if (reads_issued(read_id(port, 6), since) != 1)
+      fail($sformatf("%s: %0d fabric reads with the write's B held, expected the first read's 1", what,
+                     reads_issued(read_id(port, 6), since)));
+
+    // the later line's B first when the write has two
+    if (crossing) begin
+      fabric_b_release[next_line] = cycle + 1;
+      wait_b(next_line, 100, what);
+      step(20);
+      if (reads_issued(read_id(port, 6), since) != 1)
+        fail($sformatf("%s: second read issued with the first line's B still held", what));
+    end
+    released = cycle;
+    fabric_b_release[line] = cycle + 1;
+    wait_done(second_read, 300, what);
+    check_release(read_id(port, 6), released, b_edge_of(line), 1, what);
+    check_written(second_read, write, what);
+  endtask
+
+  // the write's bytes in a size-3 read that covers them
+  function automatic void check_written(zone_burst read, zone_burst write, string what);
+    logic [31:0] address;
+    int          offset;
+    for (int beat = 0; beat < write.beats(); beat++) begin
+      address = write.beat_address(beat) & ~32'd7;
+      offset  = int'(address - read.addr) / 8;
+      for (int lane = 0; lane < 8; lane++)
+        if (write.strb[beat][lane] && read.data[offset][8 * lane +: 8] !== write.data[beat][8 * lane +: 8]) begin
+          fail($sformatf("%s: read byte %08h is %02h, written %02h", what, address + 32'(lane),
+                         read.data[offset][8 * lane +: 8], write.data[beat][8 * lane +: 8]));
+          return;
+        end
+    end
+  endfunction
 
   // Each read is held behind the write of its epoch until the bench returns
   // that write's B, four rounds per ID so that every epoch is used.
