@@ -20,16 +20,16 @@ pwb_zone,bench_b_latency_max_cycles,4
 pwb_zone,bench_fabric_beat_pct,100
 pwb_zone,bench_stress_begin_ns,214
 pwb_zone,bench_stress_end_ns,41309
-pwb_zone,cell_area_um2,633042
+pwb_zone,cell_area_um2,645680
 pwb_zone,core_area_um2,1.83619e+06
 pwb_zone,die_area_um2,1.85414e+06
-pwb_zone,excepted_endpoints,22852
+pwb_zone,excepted_endpoints,22868
 pwb_zone,exceptions,16
-pwb_zone,hold_slack_ns,0.030058
+pwb_zone,hold_slack_ns,0.033803
 pwb_zone,max_delays_ns,5
 pwb_zone,period_ns,7.142
-pwb_zone,power_mw,42.7427
-pwb_zone,setup_slack_ns,0.135005
+pwb_zone,power_mw,42.7915
+pwb_zone,setup_slack_ns,0.031242
 pwb_zone,synth_cells,22814
-pwb_zone,timed_endpoints,72546
-pwb_zone,wire_length_um,2.54895e+06
+pwb_zone,timed_endpoints,72554
+pwb_zone,wire_length_um,2.56405e+06
