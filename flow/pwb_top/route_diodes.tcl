@@ -53,6 +53,32 @@ foreach zone [$block getInsts] {
 }
 utl::report "Antenna diodes at partition pins: $count"
 
+# The top's own inputs are a hard block's inputs at the chip, and an input
+# net has no driver inside the die to protect its metal. A diode stands
+# beside each input pin whose net reaches a gate of the top, and beside
+# each such gate. A net that reaches only partition pins has the diode
+# placed above.
+set core [$block getCoreArea]
+set input_count 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND}} continue
+  set gates {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} { lappend gates $load }
+  }
+  if {[llength $gates] == 0} continue
+  set box [$bterm getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [$diode getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$diode getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+  place_diode $block $diode "antenna_input_[incr input_count]" $net $x $y
+  foreach load $gates {
+    lassign [[$load getInst] getLocation] x y
+    place_diode $block $diode "antenna_input_[incr input_count]" $net $x $y
+  }
+}
+utl::report "Antenna diodes at top inputs and their gates: $input_count"
+
 # The divider's output reaches the clk_cfg mux on a long Metal2 run. In
 # the closing run closing-2 it broke the ratio at the mux's A0 (217.33
 # against 200), and each round of the repair stage's antenna repair added
