@@ -6,7 +6,7 @@ Tamega-PWB integration notes
 =======
 
 ``pwb_top`` is delivered as one hard block with a die of 4,823.04 x
-2,184.84 um (run ``top-route-22``), which holds the four zone-port partitions
+2,184.84 um (run ``top-route-23``), which holds the four zone-port partitions
 ``u_zone0`` to ``u_zone3``, their 20 SRAM macros and the fabric master. The
 zone DMA engines adjoin its south edge and the NoC router is reached from its
 north edge. The clock, the resets, the AXI4-Lite port and the test pins enter
@@ -49,30 +49,30 @@ arrival. The figures of the routed design are given in the following table
 ==========================================  =================  ==================================
 Figure                                      Value              Run
 ==========================================  =================  ==================================
-Partition mean arrival from its clock pin   1.893 ns           zone-route-15, sign-off
-Partition skew, alone                       0.471 ns           zone-route-15, sign-off
-Partition sinks, flat                       4.001 to 4.609 ns  top-route-22 and zone-route-15,
+Partition mean arrival from its clock pin   1.929 ns           zone-route-16, sign-off
+Partition skew, alone                       0.482 ns           zone-route-16, sign-off
+Partition sinks, flat                       4.094 to 4.715 ns  top-route-23 and zone-route-16,
                                                                flat clock check
-Spread inside one partition, flat           0.494 to 0.495 ns  top-route-22 and zone-route-15,
+Spread inside one partition, flat           0.506 ns           top-route-23 and zone-route-16,
                                                                flat clock check
-Top clk_core flops and latches, flat        up to 4.592 ns     top-route-22, flat clock check
-                                                               (4.434 ns in func and mbist)
-clk_cfg flops and latches, flat             4.261 to 4.312 ns  top-route-22, flat clock check
-clk_cfg divider clock pin                   2.689 ns           top-route-22, flat clock check
-Insertion, func, shift and capture          4.609 ns           top-route-22 and zone-route-15,
+Top clk_core flops and latches, flat        up to 4.664 ns     top-route-23, flat clock check
+                                                               (4.499 ns in func and mbist)
+clk_cfg flops and latches, flat             4.180 to 4.220 ns  top-route-23, flat clock check
+clk_cfg divider clock pin                   2.635 ns           top-route-23, flat clock check
+Insertion, func, shift and capture          4.715 ns           top-route-23 and zone-route-16,
                                                                flat clock check
-Skew over both levels, func, shift and      0.609 ns           top-route-22 and zone-route-15,
+Skew over both levels, func, shift and      0.622 ns           top-route-23 and zone-route-16,
 capture                                                        flat clock check
 ==========================================  =================  ==================================
 
 The divider's clock pin is tapped early by design and launches data to no
 other register, since the divider is kept off the scan chains, so it stands
-outside the skew set in every mode. In the closing run ``closing-13`` (runs
-``zone-route-15`` and ``top-route-22``) both limits are met in every mode:
-at the slow corner the insertion has 0.491 ns to spare and the skew
-0.091 ns, and the fast corner reads 2.104 ns and 0.340 ns. The earliest
-data sinks are read-data input registers of ``u_zone3`` and the latest the
-tag cover registers of ``u_zone0``. The port budgets count from the mean arrival
+outside the skew set in every mode. In the closing run ``closing-14`` (runs
+``zone-route-16`` and ``top-route-23``) both limits are met in every mode:
+at the slow corner the insertion has 0.385 ns to spare and the skew
+0.078 ns, and the fast corner reads 2.198 ns and 0.463 ns. The earliest
+data sinks are drain capture registers of ``u_zone0`` and the latest the
+tag cover registers of ``u_zone3``. The port budgets count from the mean arrival
 that the mode SDCs compute when they are read on the hand-off netlist and
 SPEF (section 10), and the SoC balances its clock at the zone DMA engines
 and the fabric's port to that arrival.
@@ -140,8 +140,8 @@ operation, because while it is high the raw reset pins reach the flops
 without synchronizers.
 
 The reset recovery and removal of every register behind these resets are
-met after extraction in every mode and corner, with +0.634 ns of recovery
-at the slow corner at the top (run ``top-route-22``).
+met after extraction in every mode and corner, with +0.462 ns of recovery
+at the slow corner at the top (run ``top-route-23``).
 
 4 Flush before a core reset
 ===========================
@@ -220,7 +220,7 @@ core ring meets it, and the SoC ring must connect all five of each rail.
 Each tap is a pin 20 um wide along the ring and 9 um deep, on the 5 nm
 drawing grid. No supply is taken from the east or west edges. The tap
 centres are given in the following table, with x measured from the west
-edge of the die (run ``top-route-22``).
+edge of the die (run ``top-route-23``).
 
 =====  ======  ==============================================================
 Rail   Edge    x (um)
@@ -229,14 +229,14 @@ both   north   602.88, 1,808.64, 3,014.40, 4,220.16
 both   south   2,411.52
 =====  ======  ==============================================================
 
-The block draws 259.3 mW at the peak workload (``merge_stress``, typical
-corner), which counts each partition at the 42.7 mW of its own run (runs
-``top-route-22`` and ``zone-route-15``). That is 216 mA per rail at 1.20 V
-and 270 mA at 1.25 times the workload's power, a mean of 43 mA and 54 mA
+The block draws 259.8 mW at the peak workload (``merge_stress``, typical
+corner), which counts each partition at the 42.8 mW of its own run (runs
+``top-route-23`` and ``zone-route-16``). That is 216 mA per rail at 1.20 V
+and 271 mA at 1.25 times the workload's power, a mean of 43 mA and 54 mA
 per tap. The current of each tap on the routed design at 1.25 times the
 workload's power is given in section 8.2 of the specification (run
-``top-route-22``). The north taps carry 57.6 to 73.5 mA each on either
-rail, and the south tap at most 7.2 mA.
+``top-route-23``). The north taps carry 57.7 to 73.6 mA each on either
+rail, and the south tap at most 7.3 mA.
 
 7.3 IR budget
 -------------
@@ -249,19 +249,19 @@ measured drops at the workload's power.
 ==========  ====================  ==========================  ==================================
 Level       Share at 1.25 x peak  Limit at workload power     Measured
 ==========  ====================  ==========================  ==================================
-Top         1.4%                  1.12%                       0.580% VDD, 0.517% VSS
-                                                              (top-route-22)
-Partition   0.6%                  0.48%                       0.096% VDD, 0.131% VSS
-                                                              (zone-route-15)
+Top         1.4%                  1.12%                       0.581% VDD, 0.518% VSS
+                                                              (top-route-23)
+Partition   0.6%                  0.48%                       0.096% VDD, 0.132% VSS
+                                                              (zone-route-16)
 ==========  ====================  ==========================  ==================================
 
 The summed drop at 1.25 times the workload's power and the DC current
 density of each grid layer and via come from the project's checks
-(``make own-checks``) on runs ``top-route-22`` and ``zone-route-15``. Both
-pass. The summed drop is 0.845% on VDD and 0.810% on VSS against 2%, and
-the most loaded shape, a Metal1 rail of the top 70 um below the north ring
-at x = 2,007 um, carries 42.1% of the LEF limit against 70% (the
-partition's, 21.7%).
+(``make own-checks``) on runs ``top-route-23`` and ``zone-route-16``. Both
+pass. The summed drop is 0.846% on VDD and 0.812% on VSS against 2%, and
+the most loaded shape, a VSS Metal1 rail of the top at x = 2,698 um, 87 um
+below the top edge of the die, carries 40.0% of the LEF limit against
+70% (the partition's, 22.7%).
 
 8 Test
 ======
@@ -277,7 +277,7 @@ placed where a chain leaves a partition and where it passes from the
 stage. A chain is 1,864 to 1,868 shift cycles long from ``scan_in`` to
 ``scan_out``, 1,427 of them in its partition and 437 to 441 in the top, as
 traced by the gate-level shift simulation of the final netlists (runs
-``zone-route-15`` and ``top-route-22``).
+``zone-route-16`` and ``top-route-23``).
 
 8.2 Modes
 ---------
@@ -375,8 +375,10 @@ databases of the build into ``build/handoff``, and fails when any input is
 missing. The views of release 1.1 come from runs ``zone-route-14`` and
 ``top-route-16`` of the closing run ``closing-10`` (manifest at commit
 ``5ef8e48``, checkout clean, 26 views). The present design's views come
-from runs ``zone-route-15`` and ``top-route-22`` of ``closing-13``
-(manifest at commit ``ee6c36e``, checkout clean, 26 views). The SRAM macros are taken from the
+from runs ``zone-route-16`` and ``top-route-23`` of ``closing-14``
+(manifest at commit ``12a6b3e``, 26 views; the checkout held one changed
+file, ``runs/signoff.csv``, which the partition's sign-off wrote while the
+top was built). The SRAM macros are taken from the
 PDK and are not part of the hand-off.
 
 ==========  ==============================================  ================================================
@@ -408,31 +410,31 @@ level's extraction once per corner with its capacitance unit scaled by 1.12,
 11 Known limitations
 ====================
 
-The partition is signed off. The top is not: its hold in shift and
-capture misses at the slow corner, and its mutants check catches one
-mutant too few. Both stand in ``signoff/pending``. The items below bear on
-integration, each with its run.
+The partition is signed off. The top is not: its mutants check catches
+one mutant too few, and the project's layout antenna check finds two of
+its own nets just over the limit. Both stand in ``signoff/pending``. The
+items below bear on integration, each with its run.
 
-* Hold in shift and capture misses by 0.026 ns at the slow corner on eight
-  paths from the ``cfg_`` AXI4-Lite inputs into ``u_regs``, which the test
-  clock mux clocks from ``clk_core`` in those modes (run ``top-route-22``).
-  In func and mbist these paths are timed to ``clk_cfg`` and met. The
-  tester's AXI4-Lite inputs must therefore hold 0.026 ns longer than the
-  budget in those modes until a later run repairs them.
+* On the top's GDS, with a diode counted only from the layer that joins
+  it, the input ``fab_rid[7]`` reads 202.4 on Metal4 at the hold cell
+  ``hold19724`` and a data input of the mux ``_82595_`` 201.3, against
+  the technology LEF's 200 (run ``top-route-23``). The first has no
+  driver inside the die, so the fabric's metal on ``fab_rid[7]`` adds to
+  it. The top's own input pins have no diode beside them in this run.
 * The top's mutants check catches 25 of 30 mutants against 26. The five
   survivors showed no difference at any port in the probes that
   ``signoff/pending`` records, so the miss is one of the bench's reach,
   not a known fault of the design.
-* Setup in shift and capture has +0.156 ns at the slow corner on the
+* Setup in shift and capture has +0.227 ns at the slow corner on the
   test-mode wire of ``rst_core_n`` from its pin to ``u_zone3``'s pin against
-  the top's 3.0 ns bound (section 5, run ``top-route-22``). Flat, the path
-  into ``u_zone3`` meets the two levels' shared 8.0 ns with 1.272 ns to
-  spare. The tester changes ``rst_core_n`` only with the clocks stopped.
-* Hold has +0.056 ns at the top at the fast corner and +0.010 ns flat in
-  shift and capture at the slow corner, on the same ``u_regs`` path that
-  misses at the top (``top-route-22``, flat timing check), and +0.030 ns
-  flat at the fast corner. Setup
-  in func and mbist has +0.266 ns at the slow corner at
-  ``u_epochs.g_state[2].lookup_zero_q[3]``.
+  the top's 3.0 ns bound (section 5, run ``top-route-23``). Flat, the path
+  into ``u_zone3`` meets the two levels' shared 8.0 ns with 1.423 ns to
+  spare.
+  The tester changes ``rst_core_n`` only with the clocks stopped.
+* Hold has +0.059 ns at the top at the fast corner (run ``top-route-23``)
+  and +0.034 ns flat at the fast corner, at a BIST input of an SRAM of
+  ``u_zone1``. Setup in func and mbist has +0.150 ns at the slow
+  corner, from ``fab_bid[0]`` to ``u_tracker.b_line_hot_q[29]``, and the
+  partition's own setup +0.031 ns (run ``zone-route-16``).
 * The SPEF of each corner scales the nominal extraction's capacitance and
   keeps its resistance (section 10).

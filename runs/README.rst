@@ -60,6 +60,8 @@ top-route-19    pwb_top   GDS, sign-off        -0.009    -0.009     +0.065     0
 top-route-20    pwb_top   repair round 1       -1.17     -5.78      +0.03      0          n/r    die 4,823.04 x 2,184.84 um
 top-route-21    pwb_top   GDS, views           -0.12     -1.04      +0.05      0          0      die 4,823.04 x 2,184.84 um
 top-route-22    pwb_top   GDS, sign-off        +0.156    0          -0.026     0          0      die 4,823.04 x 2,184.84 um
+zone-route-16   pwb_zone  GDS, sign-off        +0.031    0          +0.034     0          0      32,048 cells, 59.3% of core
+top-route-23    pwb_top   GDS, sign-off        +0.150    0          +0.059     0          0      die 4,823.04 x 2,184.84 um
 ==============  ========  ===================  ========  =========  =========  =========  =====  ===========================
 
 Run ``zone-place-2 a`` is the flow of ``zone-place-1`` on the RTL of commit
@@ -159,7 +161,12 @@ and was stopped there, ``top-route-21`` at commit ``9acae2b`` the figures
 of its closing extraction with the flow SDC, and ``top-route-22`` at
 commit ``ee6c36e`` the sign-off command's figures (its worst setup is
 that of shift and capture, and its worst hold that of shift and capture
-at the slow corner). "n/r" marks a figure that the run did not report.
+at the slow corner). Runs ``zone-route-16`` and ``top-route-23`` are the
+closing run ``closing-14``, both levels built from an empty build folder
+on a new machine at commit ``12a6b3e``, with antenna diodes at the
+partition's and the SRAMs' inputs, and signed off at commit ``cf3c12b``;
+both carry the sign-off command's figures. "n/r" marks a figure that the
+run did not report.
 
 2 Records
 ---------
@@ -247,6 +254,11 @@ at the slow corner). "n/r" marks a figure that the run did not report.
   repair kept off the nets short of setup slack, setup met in every mode,
   and a hold miss in shift and capture at the slow corner (runs
   ``top-route-20`` to ``top-route-22``)
+* ``closing-14.rst``: antenna diodes at the partition's and the SRAMs'
+  inputs, a layout antenna check with diodes counted per layer, capture
+  hold repaired in the top's closing stage, and a bench case for a read
+  behind a write between two reads of its ID (runs ``zone-route-16`` and
+  ``top-route-23``)
 
 3 Pictures
 ----------
@@ -258,6 +270,6 @@ The pictures are written by the flow, not drawn by hand.
 on run ``top-place-3``. ``pwb_zone_cts_overflow.png`` shows the overflow of
 ``zone-route-1`` after the tree, from the same script as the partition's
 other pictures. ``pwb_zone_route.png`` is the routed partition of run
-``zone-route-6``, from ``make zone-route-image``, and ``pwb_top_route.png``
-the routed top of run ``top-route-22``, from the final report of the flow
+``zone-route-16``, from ``make zone-route-image``, and ``pwb_top_route.png``
+the routed top of run ``top-route-23``, from the final report of the flow
 (reduced to 1,200 pixels wide with ImageMagick).

@@ -3,19 +3,19 @@ pwb_top,bench_b_latency_max_cycles,4
 pwb_top,bench_fabric_beat_pct,100
 pwb_top,bench_stress_begin_ns,214
 pwb_top,bench_stress_end_ns,41309
-pwb_top,cell_area_um2,899024
+pwb_top,cell_area_um2,903236
 pwb_top,core_area_um2,1.01739e+07
 pwb_top,die_area_um2,1.05376e+07
-pwb_top,excepted_endpoints,28312
+pwb_top,excepted_endpoints,28444
 pwb_top,exceptions,30
-pwb_top,hold_slack_ns,-0.026158
+pwb_top,hold_slack_ns,0.059055
 pwb_top,max_delays_ns,28
 pwb_top,period_ns,7.142
-pwb_top,power_mw,259.273
-pwb_top,setup_slack_ns,0.155782
+pwb_top,power_mw,259.775
+pwb_top,setup_slack_ns,0.150125
 pwb_top,synth_cells,48662
-pwb_top,timed_endpoints,90628
-pwb_top,wire_length_um,3.95953e+06
+pwb_top,timed_endpoints,90694
+pwb_top,wire_length_um,3.97124e+06
 pwb_zone,bench_b_latency_max_cycles,4
 pwb_zone,bench_fabric_beat_pct,100
 pwb_zone,bench_stress_begin_ns,214
