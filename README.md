@@ -204,9 +204,10 @@ Open:
 - the margins that are thin: partition setup +0.031 ns at the slow
   corner and +0.032 ns flat, hold +0.034 ns flat and +0.059 ns at the top
   at the fast corner, and the flat skew at 0.622 ns against 0.7 ns;
-- eight buf_8 repeaters that the top's placement stage puts in the south
-  margin serve nets whose other pins all lie north of the partitions;
-  they were left as they are;
+- in `top-route-22`, eight buf_8 repeaters that the top's placement stage
+  put in the south margin served nets whose other pins all lie north of
+  the partitions; they were left as they are, and `top-route-23` was not
+  searched for them;
 - the partition's own placement stage still repairs hold on ideal clocks,
   as the top's did before commit `3797c36`; the partition is signed off
   and was left as it is.
