@@ -904,8 +904,11 @@ metal of the level above and the wire inside an SRAM are seen by neither
 level's antenna repair. In the partition, a diode is placed beside each input
 pin, beside each gate that an input drives and beside each SRAM input. In the
 top, a diode is placed outside the partition beside each partition input and
-beside each gate that a partition output drives. A diode counts only from the
-layer that joins it to the gate's metal, so each one stands next to its pin.
+beside each gate that a partition output drives, and beside each of the top's
+own inputs that reaches a gate of the top and beside each such gate (placed by
+the flow from commit c99229d on, and not yet in a routed top). A diode counts
+only from the layer that joins it to the gate's metal, so each one stands next
+to its pin.
 
 7 Clock plan
 ============
