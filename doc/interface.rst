@@ -224,10 +224,13 @@ rising edge of ``clk_cfg``, which is every second cycle. A master clocked by
 at a ``clk_core`` edge that ends a cycle with ``clk_cfg_phase`` high, and
 changes its ``cfg_*`` inputs only after such an edge, so that they are stable
 for two ``clk_core`` cycles. ``clk_cfg`` and ``clk_cfg_phase`` keep running
-through a core reset. During a register reset ``clk_cfg`` is stopped low and
-``clk_cfg_phase`` is held high. After the release ``clk_cfg`` first rises at
-``clk_core`` edge r + 5, with r as in section 7, and ``clk_cfg_phase`` stays
-high until then.
+through a core reset. While ``rst_cfg_n`` is low ``clk_cfg_phase`` is held
+high. ``clk_cfg`` stops low six ``clk_core`` edges after ``rst_cfg_n`` falls,
+so after a pulse shorter than 5 ``clk_core`` cycles it can still rise up to
+edge r + 2, and it rises again at edge r + 5, with r as in section 7.
+``clk_cfg_phase`` stays high up to the cycle that ends at edge r + 5, except
+after a pulse of 2 ``clk_core`` cycles, when it can read 0 in the cycle that
+ends at edge r + 3.
 
 While ``test_mode`` is high, ``clk_cfg`` follows ``clk_core``, every
 synchronized reset follows its pin directly and every clock gate passes the
@@ -627,10 +630,10 @@ Fabric port     fab_awvalid, fab_wvalid, fab_arvalid,     No effect.
                 so the fabric port must be reset with
                 rst_core_n.
 AXI4-Lite       No effect on the port. CTRL and           Every valid and ready low at once, and
-                AGE_LIMIT keep their values, ERR_STATUS,  clk_cfg stopped low after its current
-                ERR_ID and the MBIST status read as       pulse. A transfer in progress is lost,
-                cleared, and MBIST_CTRL.run reads 0.      so the master must be reset with
-                                                          rst_cfg_n.
+                AGE_LIMIT keep their values, ERR_STATUS,  clk_cfg stopped low six clk_core edges
+                ERR_ID and the MBIST status read as       after the fall. A transfer in progress
+                cleared, and MBIST_CTRL.run reads 0.      is lost, so the master must be reset
+                                                          with rst_cfg_n.
 Sideband        irq low, clk_cfg_phase keeps running.     clk_cfg_phase held high, irq unchanged.
 ==============  ========================================  ==========================================
 

@@ -105,12 +105,14 @@ on one clock.
 
 The divider and ``clk_cfg_phase`` are reset only from ``rst_cfg_n``, never
 from ``rst_core_n``, so ``clk_cfg`` keeps running through a core reset, and
-the registers stay accessible. During a register reset the divider stops
-``clk_cfg`` low at the end of a whole pulse, six ``clk_core`` edges after
-``rst_cfg_n`` falls, and ``clk_cfg_phase`` is held high. After the release
-``clk_cfg`` first rises at ``clk_core`` edge r + 5, with r the first edge that
-samples ``rst_cfg_n`` high (interface specification, section 7), and
-``clk_cfg_phase`` stays high until then.
+the registers stay accessible. While ``rst_cfg_n`` is low ``clk_cfg_phase`` is
+held high. The divider stops ``clk_cfg`` low at the end of a whole pulse, six
+``clk_core`` edges after ``rst_cfg_n`` falls, so after a pulse shorter than 5
+``clk_core`` cycles ``clk_cfg`` can still rise up to edge r + 2, and it rises
+again at edge r + 5, with r the first edge that samples ``rst_cfg_n`` high
+(interface specification, section 7). ``clk_cfg_phase`` stays high up to the
+cycle that ends at edge r + 5, except after a pulse of 2 ``clk_core`` cycles,
+when it can read 0 in the cycle that ends at edge r + 3.
 ``clk_core`` must run while ``rst_cfg_n`` is low. ``clk_cfg_phase`` is registered on
 ``clk_core`` as defined in section 3 of the interface specification, and is
 held at 1 in test mode.
